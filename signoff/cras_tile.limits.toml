@@ -23,3 +23,7 @@ ir_drop_pct = 0.5                   # the tile's share of 3%; the top has 2.5%
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 109.728 x 56.160 um, 58% utilization
+max = 6170.0

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000                       # twice the 18,000-cell estimate of the top's own logic
+cells = 36000                       # ceiling on the top's own synthesized cells
 
 [timing]
 max_delay_ns = 1.0
@@ -78,3 +78,7 @@ min = 100.0
 [[goal]]
 figure = "bench_step_rate_pct"      # FIGURE step_rate_pct of the sustained workload
 min = 100.0
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: about 607.9 x 205.7 um, 52% utilization
+max = 125200.0
