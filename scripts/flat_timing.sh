@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 report=${1:-timing}
 case $report in
   timing) script=scripts/flat_timing.tcl ;;
-  skew) script=scripts/clock_skew.tcl ;;
+  skew) script=scripts/clock_skew.tcl; lines='|sinks:|offset|insertion|buffers|pins:' ;;
   *) echo "FAIL unknown report $report (timing or skew)"; exit 1 ;;
 esac
 corners=${FLAT_CORNERS:-SS FF}
@@ -26,7 +26,7 @@ for corner in $corners; do
   wait "${jobs[$corner]}"
   status=$?
   log=$FLAT_OUT/${report}_$corner.log
-  grep -E '^(FIGURE|PASS|FAIL|worst|stall|broadcast|tile|clock|clocks|corner|loadless|no parasitics:|parasitics:) ' "$log"
+  grep -E "^(FIGURE|PASS|FAIL|worst|stall|broadcast|tile|clock|clocks|corner|loadless|no parasitics:|parasitics:|no arrival:${lines:-}) " "$log"
   if [ $status -ne 0 ] || ! grep -q "^PASS " "$log"; then
     if ! grep -q '^FAIL ' "$log"; then
       echo "FAIL $report $corner: session ended without a verdict (see $log)"
