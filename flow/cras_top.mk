@@ -188,10 +188,13 @@ $(TOP_BUILD)/out_views.done: $(TOP_BUILD)/final.done flow/cras_top/views.tcl
 	@touch $@
 
 # SIGN-OFF
-# The whole run on the final database and GDS, with the tile as a hardened block.
+# The whole run on the final database and GDS, with the tile as a hardened
+# block. Its views and GDS are read from the tile's hand-off folder (HANDOFF in
+# signoff.mk, which also makes that folder a prerequisite), so that the tile
+# set judged here is the one handed over.
 $(TOP_BUILD)/signoff.done: $(TOP_BUILD)/final.done
 	$(SIGNOFF) run signoff/cras_top.toml --out $(TOP_BUILD)/signoff -j $(TOP_NUM_CORES) --record \
-	  -D tile_views=$(TOP_FINAL_TILE_VIEWS)
+	  -D tile_views=$(HANDOFF)/cras_tile -D tile_gds=$(HANDOFF)/cras_tile/cras_tile.gds
 	@touch $@
 
 .PHONY: top-cts top-grt top-route top-final top-out-views top-signoff

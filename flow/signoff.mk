@@ -29,20 +29,56 @@ own-checks: $(TILE_BUILD)/signoff.done $(TOP_BUILD)/signoff.done
 	test $$failed -eq 0
 
 # HAND-OFF
-# GDS, abstract, Liberty by corner, netlist, parasitics and constraints of each
-# level, gathered from the builds.
-HANDOFF := build/handoff
+# What the sign-off runs judged, gathered by level: GDS, abstract, Liberty and
+# parasitics by corner, netlist with and without physical cells, and the
+# constraints by mode. The tile's part is gathered after its own sign-off and
+# before the top's, whose run reads the tile's views and GDS from it.
+HANDOFF ?= build/handoff
 
-handoff: $(TILE_BUILD)/views.done $(TOP_BUILD)/out_views.done
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/cras_tile $(HANDOFF)/cras_top
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(HANDOFF)/cras_tile/
-	cp $(TILE_VIEWS)/cras_tile.lef $(TILE_VIEWS)/cras_tile_slow.lib $(TILE_VIEWS)/cras_tile_typ.lib \
-	  $(TILE_VIEWS)/cras_tile_fast.lib $(HANDOFF)/cras_tile/
-	cp constraints/cras_tile_func.sdc constraints/cras_tile_shift.sdc $(HANDOFF)/cras_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/cras_top/
-	cp $(TOP_OUT_VIEWS)/cras_top.lef $(TOP_OUT_VIEWS)/cras_top_slow.lib $(TOP_OUT_VIEWS)/cras_top_typ.lib \
-	  $(TOP_OUT_VIEWS)/cras_top_fast.lib $(HANDOFF)/cras_top/
-	cp constraints/cras_top_func.sdc constraints/cras_top_shift.sdc $(HANDOFF)/cras_top/
-	@ls -l $(HANDOFF)/*
+# The physical netlist keeps taps, fillers and decaps with their supplies. The
+# logical one drops every master without a signal pin.
+define handoff_netlists
+read_db $$::env(HANDOFF_ODB)
+set physical {}
+foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { $$inst getMaster }]] {
+  set signal_pins [lsearch -all -inline -not -regexp [lmap mterm [$$master getMTerms] { $$mterm getSigType }] {POWER|GROUND}]
+  if { [llength $$signal_pins] == 0 } { lappend physical [$$master getName] }
+}
+write_verilog -include_pwr_gnd $$::env(HANDOFF_NETLIST)_physical.v
+write_verilog -remove_cells $$physical $$::env(HANDOFF_NETLIST).v
+puts "netlists: [llength $$physical] physical masters left out of [file tail $$::env(HANDOFF_NETLIST)].v"
+endef
+export handoff_netlists
+
+# level, results, views, sign-off folder
+define handoff_level
+rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
+cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typ.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
+cp $(4)/parasitics/SS.spef $(HANDOFF)/$(1)/$(1)_slow.spef
+cp $(4)/parasitics/TT.spef $(HANDOFF)/$(1)/$(1)_typ.spef
+cp $(4)/parasitics/FF.spef $(HANDOFF)/$(1)/$(1)_fast.spef
+cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+printf '%s\n' "$$handoff_netlists" > $(HANDOFF)/logs/$(1)_netlists.tcl
+HANDOFF_ODB=$(2)/6_final.odb HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1) \
+  openroad -no_splash -exit $(HANDOFF)/logs/$(1)_netlists.tcl > $(HANDOFF)/logs/$(1)_netlists.log 2>&1 \
+  || { tail -20 $(HANDOFF)/logs/$(1)_netlists.log; exit 1; }
+@grep -h '^netlists:' $(HANDOFF)/logs/$(1)_netlists.log
+endef
+
+$(HANDOFF)/cras_tile.done: $(TILE_BUILD)/signoff.done $(TILE_BUILD)/views.done
+	$(call handoff_level,cras_tile,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_BUILD)/signoff)
+	@touch $@
+
+# The top's sign-off reads the tile's views and GDS from the tile's hand-off.
+$(TOP_BUILD)/signoff.done: $(HANDOFF)/cras_tile.done
+
+$(HANDOFF)/cras_top.done: $(TOP_BUILD)/signoff.done $(TOP_BUILD)/out_views.done
+	$(call handoff_level,cras_top,$(TOP_RESULTS),$(TOP_OUT_VIEWS),$(TOP_BUILD)/signoff)
+	@touch $@
+
+handoff: $(HANDOFF)/cras_tile.done $(HANDOFF)/cras_top.done
+	python3 scripts/handoff_manifest.py $(HANDOFF) cras_tile cras_top
+	scripts/check_handoff.sh $(HANDOFF)
 
 HELP_TARGETS += signoff own-checks handoff

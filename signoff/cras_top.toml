@@ -3,10 +3,13 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
-# The tile's views from its final layout. An early run of the top may point
-# them at the views of the placed tile instead (-D tile_views=build/cras_top/tile).
+# The tile's views and GDS from its final layout. The whole run of make
+# signoff points both at the tile's hand-off folder, so that the set it judges
+# is the set handed over. An early run of the top may point the views at those
+# of the placed tile instead (-D tile_views=build/cras_top/tile).
 [vars]
 tile_views = "build/cras_tile/views"
+tile_gds = "build/cras_tile/results/6_final.gds"
 
 [files]
 synth = "build/cras_top/results/1_2_yosys.v"
@@ -74,7 +77,7 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "cras_tile"
 lef = "$tile_views/cras_tile.lef"
-gds = "build/cras_tile/results/6_final.gds"
+gds = "$tile_gds"
 lib = { slow = "$tile_views/cras_tile_slow.lib", typical = "$tile_views/cras_tile_typ.lib", fast = "$tile_views/cras_tile_fast.lib" }
 report = "build/cras_tile/signoff/report.json"        # the tile's own full run (make tile-signoff)
 
