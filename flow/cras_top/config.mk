@@ -75,6 +75,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CRAS_TOP_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(CRAS_TOP_SCRIPTS)/repair_place.tcl
+# The estimates before detailed routing read the FIFO's output banks' wires
+# short: route 3's repair left a BUFx5 with 55 loads at 332 ps against the
+# 320 ps limit. Repair aims 20% under the limit.
+export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
@@ -95,7 +99,8 @@ export CRAS_EARLY_FLAGS = u_bcast.input_empty$$_* u_head.u_subdiv.drain_full$$_*
 # targets pass as CRAS_TILE_INSERTION_PS from the tile's views.
 export CRAS_TILE_CLOCK_WINDOW = 10
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# Route 3 ended 2.9 ps short of hold at FF on a scan link with 15 ps.
+export HOLD_SLACK_MARGIN = 20
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(CRAS_TOP_SCRIPTS)/post_grt.tcl
