@@ -4,29 +4,33 @@ Runs
 Every run that decided something is listed below, with a record of its own
 beside this file. Slack is at the SS corner with 30 ps of setup uncertainty
 and 5% derates, hold at FF. Before the clock tree, clocks are ideal. Area is
-the standard-cell area without taps and fill.
+the standard-cell area without taps and fill. Buffers are counted in the
+final netlist by ``scripts/buffer_counts.py``, by the names that each step
+gives its instances: ``hold<N>`` from hold repair, the tree builder's and our
+own clock buffers, and the resizer's design and timing repair.
 
 .. csv-table::
-   :header: "Run", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold WNS (ps)", "Overflow", "DRC", "Area (um2)", "Record"
-   :widths: 18, 12, 8, 10, 8, 8, 6, 10, 20
+   :header: "Run", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold WNS (ps)", "Overflow", "DRC", "Area (um2)", "Buffers (hold / clock / repair)", "Record"
+   :widths: 18, 12, 8, 10, 8, 8, 6, 10, 12, 20
 
-   "cras_tile placement 1 (8 columns)", "detailed placement", -150.7, -15861.5, -4.4, 0.0996, "not routed", 4685.7, cras_tile_place_1.rst
-   "cras_tile placement 2 (8 columns)", "detailed placement", -5.6, -16.1, -4.7, 0.0994, "not routed", 4664.2, cras_tile_place_2.rst
-   "cras_tile placement 3 (6 columns)", "detailed placement", 8.7, 0.0, -4.4, 0.0999, "not routed", 3331.3, cras_tile_place_3.rst
-   "cras_top placement 0 (bcast region)", "global placement", "", "", "", 0.0997, "not routed", "", cras_top_place_1.rst
-   "cras_top placement 1", "detailed placement", -126.6, -1164.8, "", 0.0991, "not routed", 5878.2, cras_top_place_1.rst
-   "cras_top placement 2 (head region)", "global placement", "", "", "", 0.8669, "not routed", "", cras_top_place_1.rst
-   "cras_tile route 1", "global route", -19.3, -88.2, 10.0, 0, "stopped", 3549, cras_tile_route_1.rst
-   "cras_tile route 2", "GDS, sign-off", 8.3, 0.0, 2.8, 0, 0, 3548.3, cras_tile_route_2.rst
-   "cras_top placement 2 (repair)", "detailed placement", -52.8, -139.6, "", 0, "not routed", "", cras_top_place_2.rst
-   "cras_tile route 3", "GDS, sign-off", 9.2, 0.0, 0.7, 0, 0, 3549.7, cras_tile_route_3.rst
-   "cras_top placement 3 (credit return)", "detailed placement", 0.5, 0.0, "", 0, "not routed", "", cras_top_place_3.rst
-   "cras_tile route 4 (cloned clock gates)", "GDS", -13.7, -116.7, 15.6, 0, 0, "", cras_tile_route_4.rst
-   "cras_tile route 5 (early hazard flop)", "GDS, sign-off", -13.9, -114.8, 16.2, 0, 0, "", cras_tile_route_4.rst
-   "cras_top route 1 (first full pass)", "GDS, sign-off", -135.5, -20540.8, -7.6, 0, 0, "", cras_top_route_1.rst
-   "cras_top route 2 (east strip fence)", "clock tree", -82.8, -18146.6, -94.8, "", "", "", cras_top_route_1.rst
-   "cras_tile ECO 1 (SLVT gates)", "GDS, sign-off", 1.1, 0.0, 15.7, 0, 0, "", cras_tile_eco_1.rst
-   "cras_top route 3a (pix_ready select, FIFO fenced)", "clock tree", -54.1, -6985.8, -32.4, "", "", "", cras_top_route_3.rst
-   "cras_top route 3b (two output banks, FIFO fenced)", "global route", -101.4, -581.7, 4.1, "about 14,000", "stopped", "", cras_top_route_3.rst
-   "cras_top route 3c (output stage fenced)", "global placement", "", "", "", "", "diverged", "", cras_top_route_3.rst
-   "cras_top route 3d (cells at the pix_ready pin)", "GDS, sign-off", 6.2, 0.0, -2.9, 0, 0, "", cras_top_route_3.rst
+   "cras_tile placement 1 (8 columns)", "detailed placement", -150.7, -15861.5, -4.4, 0.0996, "not routed", 4685.7, "", cras_tile_place_1.rst
+   "cras_tile placement 2 (8 columns)", "detailed placement", -5.6, -16.1, -4.7, 0.0994, "not routed", 4664.2, "", cras_tile_place_2.rst
+   "cras_tile placement 3 (6 columns)", "detailed placement", 8.7, 0.0, -4.4, 0.0999, "not routed", 3331.3, "", cras_tile_place_3.rst
+   "cras_top placement 0 (bcast region)", "global placement", "", "", "", 0.0997, "not routed", "", "", cras_top_place_1.rst
+   "cras_top placement 1", "detailed placement", -126.6, -1164.8, "", 0.0991, "not routed", 5878.2, "", cras_top_place_1.rst
+   "cras_top placement 2 (head region)", "global placement", "", "", "", 0.8669, "not routed", "", "", cras_top_place_1.rst
+   "cras_tile route 1", "global route", -19.3, -88.2, 10.0, 0, "stopped", 3549, "", cras_tile_route_1.rst
+   "cras_tile route 2", "GDS, sign-off", 8.3, 0.0, 2.8, 0, 0, 3548.3, "", cras_tile_route_2.rst
+   "cras_top placement 2 (repair)", "detailed placement", -52.8, -139.6, "", 0, "not routed", "", "", cras_top_place_2.rst
+   "cras_tile route 3", "GDS, sign-off", 9.2, 0.0, 0.7, 0, 0, 3549.7, "", cras_tile_route_3.rst
+   "cras_top placement 3 (credit return)", "detailed placement", 0.5, 0.0, "", 0, "not routed", "", "", cras_top_place_3.rst
+   "cras_tile route 4 (cloned clock gates)", "GDS", -13.7, -116.7, 15.6, 0, 0, "", "", cras_tile_route_4.rst
+   "cras_tile route 5 (early hazard flop)", "GDS, sign-off", -13.9, -114.8, 16.2, 0, 0, "", "", cras_tile_route_4.rst
+   "cras_top route 1 (first full pass)", "GDS, sign-off", -135.5, -20540.8, -7.6, 0, 0, "", "", cras_top_route_1.rst
+   "cras_top route 2 (east strip fence)", "clock tree", -82.8, -18146.6, -94.8, "", "", "", "", cras_top_route_1.rst
+   "cras_tile ECO 1 (SLVT gates)", "GDS, sign-off", 1.1, 0.0, 15.7, 0, 0, "", "2,947 / 138 / 1,013", cras_tile_eco_1.rst
+   "cras_top route 3a (pix_ready select, FIFO fenced)", "clock tree", -54.1, -6985.8, -32.4, "", "", "", "", cras_top_route_3.rst
+   "cras_top route 3b (two output banks, FIFO fenced)", "global route", -101.4, -581.7, 4.1, "about 14,000", "stopped", "", "", cras_top_route_3.rst
+   "cras_top route 3c (output stage fenced)", "global placement", "", "", "", "", "diverged", "", "", cras_top_route_3.rst
+   "cras_top route 3d (cells at the pix_ready pin)", "GDS, sign-off", 6.2, 0.0, -2.9, 0, 0, "", "12,915 / 703 / 3,147", cras_top_route_3.rst
+   "cras_top clock tree 4 (port registers moved up the tree)", "clock tree", "", "", "", "", "", "", "", cras_top_clock_4.rst
