@@ -7,9 +7,10 @@ case is listed below with its fix, which the specification now carries.
 
 The benches below run against the RTL and pass. Every top-level run compares
 each gray row with the model's rows in ``tests/cases``. The last column of
-the findings table names the runs that cover each finding, and "not run yet"
-marks what still waits for the layout runs, which have not been routed yet
-(Runs).
+the findings table names the benches and the layout runs that cover each
+finding. The layout figures are from the sign-off of tile ECO 1 (commit
+09133b3), the sign-off of top route 3 (commit 7ca43d5), and the project's own
+checks on those final databases (Runs).
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +104,12 @@ Findings
      - 0.08 + 0.35 + 0.30 ns with 30 ps uncertainty, 40 ps data derate and
        50 ps of skew and clock derate, leaving 0.15 ns. The top's own gates are
        in the budget, and the tiles' clock pins are kept within 20 ps.
-     - Flat timing across the hierarchy at SS and FF, reporting the worst
-       flag-to-gate path with its skew. Not run yet.
+     - Flat timing across the hierarchy at SS and FF
+       (``scripts/flat_timing.sh timing``, tile ECO 1 with top route 3): the
+       stall meets by 49 ps at SS. The top's own final report of route 3
+       reads the loop at +67.1 ps. The tile clock pins are 30.6 ps apart at
+       SS in the clock skew check (commit 9f195de), over the 20 ps, and stand
+       in ``signoff/pending``.
    * - R6
      - With no asynchronous reset in the scan flops, ``seg_ready`` and
        ``pix_valid`` keep their values for cycles after the pin falls.
@@ -158,15 +163,18 @@ Findings
        spine's macro row, and the 3% shared as 0.5% in the tile and 2.5% at
        the top.
      - Static IR drop in sign-off at both levels with those bumps and the
-       macro powers. Not run yet.
+       macro powers: 0.42% in the tile (tile ECO 1) and 1.57% on VDD and
+       1.81% on VSS at the top (top route 3). The macro powers are typical
+       figures, so these are estimates.
    * - R10
      - The spine macros have all their pins on one short side, so they cannot
        face the tiles to the north or south.
      - minor
      - Each tile's pair is placed as MY and R0, with the pins facing a channel
        of 6 to 10 um that runs to the tile's accumulator pins.
-     - The floorplan check in CI (macro orientation), on the layout runs.
-       Not run yet.
+     - The floorplan check (macro orientation and accumulator pairs) passes
+       on the final databases of tile ECO 1 and top route 3: all 20 SRAMs R0
+       or MY, eight pairs MY and R0 with 8 um channels under their tiles.
    * - R11
      - Nine or ten columns need a third macro in each tile, 26 macros against
        the 20 required.
@@ -188,7 +196,11 @@ Findings
      - No offset. One delay cell on each of about 1,700 macro inputs, with
        room kept in the spine bands.
      - Hold at FF in the top's sign-off timing, and the skew across the
-       hierarchy. Not run yet.
+       hierarchy. In top route 3 hold misses by 2.9 ps at FF on one scan
+       link, not at a macro input, and the skew across the hierarchy is
+       257.2 ps at SS (commit 9f195de). Both stand in ``signoff/pending``.
+       Hold at the macro pins rests on their typical views and is an
+       estimate.
    * - R13
      - Counters and sticky bits on ``axi_clk`` miss a one-cycle core event
        that falls between two of its edges.
@@ -287,7 +299,8 @@ the name in the last column.
      - serious
      - The sign-off's drop analysis at the top takes each hardened tile's
        power from the tile's own power run and adds it at every instance.
-     - The top's sign-off IR figure. Not run yet.
+     - The top's sign-off IR figure of top route 3: 1.57% on VDD and 1.81%
+       on VSS against 2.5%.
    * - S5
      - 256 pieces of 1/256 pixel height at dose 255 each round up to 128
        units, so a full-dose pixel sums to 32768, wraps and drains as 0.

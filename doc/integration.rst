@@ -13,6 +13,9 @@ Each tile owns ``COLUMNS`` = 6 pixel columns, so a render tile is
 geometry of a group of beam rows into render tiles of that size, and send the
 segments of each render tile relative to its own origin.
 
+The block is not signed off. Top route 3 ends SIGNOFF OPEN, and what is open
+is listed under Open items. Figures below name the run that produced them.
+
 Clocks
 ------
 
@@ -25,11 +28,35 @@ both pins    10.0 ns    driven by the tester in shift mode
 ============ ========== ===========================================================
 
 The two functional clocks are timed as one domain, and every path between them
-is a single-cycle path of 1 ns. The chip must therefore deliver ``axi_clk`` at
-the block's pin with its rising edges on those of ``clk``. Any skew between
-the two pins adds to the block's own and must be counted in the chip's
-timing. The insertion delay of each clock pin is part of the timing views. Setup uncertainty is 30 ps and hold uncertainty 8 ps
-in every mode. Inside the block, skew across the hierarchy is at most 100 ps.
+is a single-cycle path of 1 ns. The chip must deliver ``axi_clk`` at the
+block's pin in phase with ``clk``, with every rising edge of ``axi_clk`` on a
+rising edge of ``clk``. Any skew between the two pins adds to the block's own
+and must be counted in the chip's timing. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps in every mode. Inside the block, skew across the hierarchy
+is at most 100 ps.
+
+Every port is timed from its clock's mean arrival at the block's registers,
+so the AXI ports see ``axi_clk`` at the mean arrival of the ``axi_clk``
+registers and the other functional ports see ``clk`` at that of the ``clk``
+registers. From the pin edge these are:
+
+=================================== ========== ========== ==========
+mean register arrival (ps)          SS         TT         FF
+=================================== ========== ========== ==========
+``clk``, top's registers            690.3      514.7      416.1
+``axi_clk``, top's registers        727.6      540.3      429.0
+``clk`` inside a tile, from its pin 183.1      135.2      107.9
+=================================== ========== ========== ==========
+
+The top's figures are from the sign-off of top route 3 (commit 7ca43d5), so
+``axi_clk`` reaches its registers 37.3 ps after ``clk`` at SS, 25.6 ps at TT
+and 12.9 ps at FF. The tile's figures are from its timing views of tile ECO 1
+(commit 09133b3). The flat clock check across the hierarchy reads a mean of
+685.7 ps at SS and 415.5 ps at FF over the registers of both levels (commit
+9f195de). The timing views of both levels carry these delays. The
+specification plans a new clock tree for the top, with the clock pins moved
+to the middle of the south edge, which will change the insertion to about
+400 ps at SS and the pin map. The views handed over now are those of route 3.
 
 Resets
 ------
@@ -59,8 +86,13 @@ The block has two modes, ``func`` (``scan_en`` and ``test_mode`` low) and
 ``scan_en`` as its test enable. There are 17 chains between ``scan_in[16:0]``
 and ``scan_out[16:0]``. Each of chains 0 to 15 runs through four of the 64
 tile chains and part of the top's own ``clk`` flops, balanced within 10%, and
-chain 16 holds the ``axi_clk`` domain. The chains are stitched by the flow, so in the RTL
-``scan_out`` is tied to 0. Their lengths are listed with the hand-off views.
+chain 16 holds the ``axi_clk`` domain. The chains are stitched by the flow, so
+in the RTL ``scan_out`` is tied to 0. On the final databases of top route 3
+and tile ECO 1 the chains are 60 to 1,715 flops long, the longest 0.1% over
+the mean of the balanced chains, and each tile chain is 304 or 305 flops
+(floorplan check). The scan shift simulation passes all 17 top chains and all
+8 tile chains on the final netlists (``scripts/scan_shift.sh``, commit
+1f8dcbd).
 
 While ``test_mode`` is high the handshake outputs are forced low, so the
 neighbours see no transfer. Capture cycles (``scan_en`` low, ``test_mode``
@@ -91,37 +123,109 @@ estimates.
 Floorplan and pins
 ------------------
 
-The top is a rectangle of about 3:1, first estimated at 545 x 181 um, and the
-tile is 2:1, about 100 x 50 um. Both outlines are estimates until the first
-synthesis.
+The top's die is 607.932 x 205.740 um (125,075.9 um2) and the tile's
+109.728 x 56.160 um (6,162.3 um2). The map below is read from the top's final
+abstract (``cras_top.lef`` of top route 3), with positions in um from the
+die's lower left corner. The pin regions are set in ``flow/cras_top/pins.tcl``.
 
-=================================== ==========================
-pins                                edge
-=================================== ==========================
-``seg_*``, clocks and resets        west
-``scan_en``, ``test_mode``, scan    west, south end
-``s_axi_*``                         north, west end
-``pix_*``                           east
-=================================== ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - pins
+     - edge
+     - layer
+     - position
+   * - ``seg_valid``, ``seg_ready``, ``seg_data[127:0]``
+     - west
+     - M4
+     - y = 107.9 to 195.7
+   * - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - west
+     - M4
+     - y = 105.5 to 105.8, on the spine's centre line
+   * - ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - west
+     - M4
+     - y = 57.9 to 97.8
+   * - ``s_axi_*``
+     - north
+     - M5
+     - x = 83.8 to 106.4, over the head
+   * - ``pix_valid``, ``pix_ready``, ``pix_data[191:0]``
+     - east
+     - M4
+     - y = 82.6 to 126.7
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - 100 and 101 strap shapes
 
 The tile's ports are all on its spine-facing long edge, on M5.
 
 Every top port is constrained with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF
 load. The external delays are in the interface document, section Ports.
-Signals in the top use M1 to M7, and M8 and M9 carry power only.
+Signals in the top use M1 to M7, and M8 and M9 carry power only, so the chip
+may route over the block on M8 and above only where its own power grid
+allows.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V in the SS
-corner. The tile's grid has M1 and M2 rails and M5 straps, and the top joins
-them with M6 and carries a mesh from M6 to M9. The top's power pins are on
-M9.
+corner and 0.7 V in the TT corner, where power and IR drop are analysed. The
+tile's grid has M1 and M2 rails and M5 straps, and the top joins them with M6
+and carries a mesh from M6 to M9. The top's power pins are the M9 straps.
 
 We assume the chip's bumps are 16 um pads on M9, one 50 um grid for each
 rail, the two grids interleaved so that neighbours are about 35 um apart, with
-a row of bumps over the spine's centre line where the 16 accumulator macros
-draw 48 mW. Static IR drop is at most 3% per rail, shared as 0.5% inside the
-tile and 2.5% at the top, taking 3 mW for each ``fakeregfile_128x64`` and
-5 mW for each ``fakeram_256x128``. A chip whose bumps differ from these must
-run the top's IR drop again with its own.
+a row of VDD bumps over the spine's centre line where the accumulator macros
+sit. That is 33 VDD and 48 VSS pads over the core. Static IR drop is at most
+3% per rail from the bumps, shared as 0.5% inside the tile and 2.5% at the
+top. The whole 3% is the block's, so the drop in the chip's package and
+bumps is outside it. With the figures below the worst rail (VSS) reaches
+0.42% + 1.81% = 2.23%, which leaves 0.77% of the 3% unused by the block. A
+chip whose bumps differ from these must run the top's IR drop again with its
+own.
+
+============================================ ================ =====================================
+figure                                       value            run
+============================================ ================ =====================================
+block power, sustained workload, TT          281.2 mW         top route 3 sign-off, commit 7ca43d5
+top's own standard cells                     23.4 mW          same run, instance table
+20 SRAMs, from their typical views           105.4 mW         same run, instance table
+one tile, sustained workload, TT             11.06 mW         tile ECO 1 sign-off, commit 09133b3
+IR drop in the tile, VDD / VSS               0.38% / 0.42%    tile ECO 1 sign-off
+IR drop at the top, VDD / VSS                1.57% / 1.81%    top route 3 sign-off
+============================================ ================ =====================================
+
+The remainder of the block's power, 152.5 mW, is what the top's run puts on
+the eight tile instances. That is more than eight times the tile's own run
+(88.5 mW), and we have not traced the difference. The SRAMs have typical
+views only, so the power, the IR drop and every setup and hold figure at the
+macro pins are estimates. The IR runs take the macros at 3 mW for each
+``fakeregfile_128x64`` and 5 mW for each ``fakeram_256x128``.
+
+Open items
+----------
+
+These misses stand in ``signoff/pending`` and are not closed in the views
+handed over.
+
+================= ==========================================================================
+item              miss
+================= ==========================================================================
+top slack         hold -2.9 ps at FF on one scan link (top route 3 sign-off), setup met at
+                  SS (+6.2 ps)
+top electrical    19 pins over the 320 ps slew limit, up to 332 ps, on nets of the output
+                  FIFO's banks (top route 3 sign-off)
+top clocks        port skew 61 ps against 50 on 6 of 671 port registers, and clock pin slew
+                  94 ps at TT against 60 on 7 pins (top route 3 sign-off)
+flat timing       -9 ps setup at SS on 10 head-select paths to ``pix_data`` and -3 ps hold
+                  at FF on two scan links (tile ECO 1 with top route 3)
+clock skew        257.2 ps at SS and 199.1 ps at FF across the hierarchy against 100 ps, tile
+                  clock pins 30.6 ps apart against 20 (clock skew check, commit 9f195de)
+================= ==========================================================================
+
+The hold and setup figures at the SRAM pins in these runs rest on the macros'
+typical views and are estimates.

@@ -406,8 +406,8 @@ Size
 rows high, and the output bus is ``32*COLUMNS`` = 192 bits. The plan counted
 24,000 cells in the tile and chose ``COLUMNS`` within 6 to 8 from the first
 synthesis, since nine or ten columns would need a third macro in each tile.
-The first synthesis of the tile, with the flow's recipe (LVT, no adder map,
-Yosys without ABC's own adders), gave these counts:
+The trial synthesis of the tile (run record Tile trial synthesis and the
+choice of COLUMNS) gave these counts:
 
 ========= ========= =================
 COLUMNS   cells     without buffers
@@ -420,33 +420,383 @@ COLUMNS   cells     without buffers
 Six columns lie nearest 24,000. An accumulator row is then 96 bits, and the
 upper 32 bits of the second macro of each pair are not used.
 
+The frozen RTL synthesizes to 23,956 cells in the tile and 40,178 in the
+top's own logic, which is 231,826 cells in the block with eight tiles, besides
+the 20 macros. The counts are those of the synthesized netlists that the
+sign-off runs read (``synth_cells`` of tile ECO 1, commit 09133b3, and of top
+route 3, commit 7ca43d5). Buffers that the back end adds for hold, clock delay
+and repair come on top, and each must serve a cause that a run record names.
+
+The split by unit below is taken from the same two netlists
+(``results/1_2_yosys.v`` of each level), which are flat. Flops keep their
+unit's name, so their counts are exact, except for six unnamed flops of the
+top that are counted like other cells. Every other cell is counted to the unit
+whose registers its output cone reaches most often, or, for a cell that
+reaches only ports, tiles or macros, to the unit that drives it. The split is
+therefore close but not exact where units share logic.
+
+================================ ========= ========= ==========================
+unit                             cells     flops     content
+================================ ========= ========= ==========================
+``u_cross``                      12,467    977       boundary crossings
+``u_area``                       7,968     654       column areas
+``u_accumulate``                 3,148     715       read, bypass, add, write
+``u_drain``                      360       85        drain and gray
+other                            13        4
+tile                             23,956    2,435
+================================ ========= ========= ==========================
+
+================================ ========= ========= ==========================
+unit                             cells     flops     content
+================================ ========= ========= ==========================
+``u_head.u_split``               21,853    3,216     divider and row iterator
+``u_out_fifo``                   8,757     2,510     13 rows, two output banks
+``u_head.u_subdiv``              3,859     766       four-context subdivider
+``u_head.u_edge_list``           1,406     303       edge list and its queue
+``u_head.u_seg_in``              1,273     269       segment input
+``u_bcast``                      1,017     262       broadcast, first-touch bits
+``u_drain``                      932       419       drain and row assembly
+``u_counters``                   666       168       performance counters
+``u_regs``                       378       57        AXI4-Lite registers
+other                            37        7         synchronizers, ties
+top's own logic                  40,178    7,983
+================================ ========= ========= ==========================
+
+The top's own logic is 2.2 times the plan's 18,000. The splitter's pipelined
+divider carries each chord's payload along its stages and alone is larger
+than the plan's whole top, and the output FIFO is about twice the plan's
+4,000 cells.
+
 Floorplan
 ---------
 
-========= ============================================== ================== ================
-level     content                                        utilization        outline
-========= ============================================== ================== ================
-tile      one tile, ports on the spine-facing long edge  58% of the core    2:1
-top       8 tiles, 20 macros, the top's own logic        52% of the core    about 3:1
-========= ============================================== ================== ================
+Both outlines are solved from the synthesized netlist by the flow's outline
+scripts and are frozen with the RTL. The locked goals on ``die_area_um2``
+(6,170 um2 for the tile, 125,200 um2 for the top) hold them.
 
-* The top has a west head with the input, the edge list, the stack, the
-  subdivider and the splitter, with the AXI pins on its north edge, and an east
-  strip with the output FIFO and the pixel pins.
-* Between them four tiles sit in a north row and four in a south row, with
-  channels of at most 12 um, and the spine runs east to west between the rows.
-  The 16 accumulator macros form one row on the spine's centre line, each
-  tile's pair beside it, as MY and R0 with their pins facing a channel of 6 to
-  10 um that runs to the tile's accumulator pins.
+========= =============================== =============== ========================= =========================
+level     content                         utilization     die                       core
+========= =============================== =============== ========================= =========================
+tile      23,956 cells, 3,365.3 um2 with  57.9%           109.728 x 56.160 um,      107.568 x 54.000 um,
+          scan flops                                      6,162.3 um2 (1.95:1)      5,808.7 um2
+top       8 tiles (49,299 um2), 20 macros 51.9%           607.932 x 205.740 um,     603.612 x 201.420 um,
+          (7,865 um2), 40,178 cells                       125,075.9 um2             121,579.5 um2 (3.00:1)
+          (5,988 um2)
+========= =============================== =============== ========================= =========================
+
+The tile's core holds its cells at 58%, which gives 5,802 um2. The die is 2:1
+with a margin of 1.08 um (four rows) on every side, and its height is the
+multiple of 2.16 um nearest the ideal one (56.16 um). The width is then the
+multiple of 0.432 um nearest 58% (109.728 um), so that mirrored copies stay on
+the row and M5 track grids. A tile cell is 0.140 um2 on average, against the
+0.12 um2 that the first outline assumed.
+
+The top's core holds cells, macros and tiles at 52% of a 3:1 rectangle. That
+is 63,152 um2 of content in 121,446 um2, so 603.6 um wide and 201.2 um high,
+rounded up to whole sites (0.054 um) and rows (0.27 um). The margin for pin
+escape is eight rows (2.16 um).
+
+The sizes inside the top follow from the core, the tile and the settings in
+``flow/cras_top/config.mk``:
+
+=================================== ============ ==============================================
+item                                size         derivation
+=================================== ============ ==============================================
+tile channel                        11.8 um      set under the 12 um limit, since placement
+                                                 moves a tile by up to one M5 pitch
+column pitch                        121.528 um   tile width and one channel
+east strip                          25 um        output FIFO and pixel pins
+head                                104.3 um     core width less four tiles, three channels
+                                                 and the east strip
+spine                               89.1 um      core height less two tiles
+macro row with its halos            37.6 um      33.6 um macro height and 2 um each side
+logic bands                         25.75 um     what the spine leaves on each side of the row
+accumulator pair channel            8 um         within 6 to 10 um, centred under the tile's
+                                                 accumulator pins
+=================================== ============ ==============================================
+
+The head is wider than the plan's 70 um because the area and the aspect ratio
+fix the core width, and the head takes what the columns and the east strip
+leave. The floorplan check (``scripts/check_floorplan.py``) on the final
+databases of tile ECO 1 and top route 3 passes 14 of 14: utilization 63.8% in
+the tile and 53.5% at the top once placement, repair and hold buffers are in,
+every pin on its edge, 2 um halos, SRAMs R0 or MY, tile orientations as
+planned, the widest tile channel 11.83 um, eight accumulator pairs with 8 um
+channels, routing layers, and scan chains within 0.2% of their mean.
+
+* The west head holds the input, the edge list, the stack, the subdivider and
+  the splitter, with the AXI pins on its north edge. The east strip holds the
+  output FIFO and the pixel pins.
+* Four tiles sit in a north row and four in a south row, and the spine runs
+  east to west between them. The 16 accumulator macros form one row on the
+  spine's centre line, each tile's pair beside it as MY and R0 with their pins
+  facing the pair channel, which runs to the tile's accumulator pins.
 * North tiles are R0 and south tiles MX. Tiles east of the centre are also
   mirrored in x, so that the broadcast and stall pins, at the end of the edge
   nearest the centre, face it.
 * Tile signals use M1 to M5 with pins on M5. Top signals use M1 to M7, and M8
   and M9 carry power only.
-* Static IR drop is at most 3% per rail, shared as 0.5% in the tile and 2.5%
-  at the top, with 3 mW for each 128 x 64 macro and 5 mW for each 256 x 128
-  macro. The bumps are 16 um pads on M9, one 50 um grid for each rail, the two
-  interleaved, with a row over the spine's centre line.
+
+Clock tree
+----------
+
+Each level builds its own tree. The tile's tree is the flow's, with its stage
+clock gates cloned by location. The top's tree is designed rather than left to
+the tree builder. On top route 3 the builder's tree, with delay buffers added
+after it, spread the top's registers from 584.4 to 848.4 ps at SS, with gated
+registers later than ungated ones and leaves on distant branches, and the
+block needed 12,915 hold buffers. Across the hierarchy that was 257.2 ps of
+skew at SS and 199.1 ps at FF (clock skew check on the final netlists of top
+route 3 and tile ECO 1, commit 9f195de).
+
+Structure of the top's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A trunk runs from the clock pin to a root on the spine's centre line, and
+  from the root to six taps on that line: the head, each of the four tile
+  columns and the east strip.
+* Every tap has a branch of its own from the root. The branches run on M6
+  with a ``BUFx12_ASAP7_75t_L`` repeater at most every 100 um, and each has
+  the length of the longest one (289 um, to the head). Branches to nearer taps
+  take the extra length as meanders in the spine's logic bands. Every tap then
+  sees the same wire and the same cells, so the taps stay matched at every
+  corner and not only at the one where the tree was balanced.
+* A column's tap is placed at the column's centre, where both of its tiles
+  have their clock pin (x = 54.72 um of the tile's own frame, on the
+  spine-facing edge). The north and the south tile of a column are each
+  44.6 um from the tap and get stubs of equal length.
+* A local tree runs from each tap to the registers, the stage clock gates and
+  the SRAM clock pins of its region. Its insertion is set to the tile's own
+  insertion at SS, with delay cells at its first level where the region is
+  small. A tile clock pin then hangs on its tap directly, and registers on the
+  two sides of a tile boundary arrive together.
+* The top's stage clock gates are cloned by location like the tile's, at most
+  40 registers a copy, and each copy takes the place of a buffer level of its
+  local tree. Gated and ungated registers in one region sit at one depth.
+* The SRAM clock pins are leaves of their region's local tree at the
+  registers' depth (see Early groups).
+* No sink is moved to the net in front of its leaf buffer, and no clock port
+  carries a chain of delay buffers. Route 3 did both. The seven pixel port
+  registers that were raised one level saw 94 ps of clock pin slew at TT, and
+  the 24 buffers on ``axi_clk`` matched its registers to ``clk``'s at SS with
+  cells alone.
+
+Clock pins
+~~~~~~~~~~
+
+``clk`` and ``axi_clk`` move from the middle of the west edge to the middle of
+the south edge, into the 11.8 um channel between tile columns 1 and 2
+(x = 343.6 um, which is also the centre of the tile array). The trunk then
+rises 103 um in the channel to the root. The resets stay on the west edge,
+because they reach only their synchronizers in the head and are bounded at
+1 ns.
+
+The reason is the stall loop. Its budget has one line of 50 ps for skew and
+clock derate between any flag flop and any stage gate, and the 5% derates
+apply to every clock stage after the last one that launch and capture share.
+From the west end the trunk has to reach the east strip, 593 um away, and the
+branches split near the pin, so that the head's gates and a tile in column 3
+share almost nothing. From the middle of the south edge they share the 103 um
+rise and split at the root.
+
+We estimated the trunk's delay with OpenSTA on a chain of
+``BUFx12_ASAP7_75t_L`` (LVT, the kit's Liberty by corner) with a repeater
+every 100 um, the wire given as distributed RC from the platform's M6 values
+(0.0119 kOhm and 0.176 fF per um). It gives 48.8 ps per 100 um at SS,
+37.8 ps at TT and 31.2 ps at FF, plus 24.6, 19.5 and 16.2 ps for the first and
+the last buffer. The slew at a repeater's input is 44 ps at SS and 38 ps at
+TT. At 150 um spacing it reaches 62 ps at TT on M7 and 101 ps on M5, so
+100 um is the largest spacing.
+
+======================================================= ============== ================
+estimate at SS unless stated                            west edge      south edge
+======================================================= ============== ================
+pin position                                            x = 0,         x = 343.6 um,
+                                                        y = 105.5 um   y = 0
+longest path from the pin to a tap                      593 um         392 um
+trunk delay SS / TT / FF (ps)                           315 / 244 /    217 / 168 /
+                                                        201            139
+register insertion SS / TT / FF (ps)                    498 / 379 /    400 / 303 /
+                                                        309            247
+unshared clock path, head gate to column 3 tile gate    about 405 ps   about 285 ps
+its derate, 5% on each side                             40 ps          29 ps
+left of the stall's 50 ps for skew                      10 ps          21 ps
+derate on a port path, 10% of the insertion             50 ps          40 ps
+======================================================= ============== ================
+
+From the west end the tile clock pins alone, at up to 20 ps apart, would
+overrun the stall's line, so the pins move. The unshared path is the branch to
+a tap plus the tile's clock path down to its gates (116.5 ps at SS from the
+tile pin to the hazard flop, which sits at the gates' depth). A port path
+shares only the pin's buffer, so both 5% derates act on its whole insertion.
+
+What the flow has to change for this: the pin regions for ``clk`` and
+``axi_clk`` in ``flow/cras_top/pins.tcl`` (bottom edge, within the channel
+between columns 1 and 2), a scripted trunk and branches with their repeaters
+on M6 in the tree stage ahead of the builder, which then builds only the local
+trees from the taps, the clock wire model of the trunk (the tree stage now
+takes M5's), the removal of the delay chain on ``axi_clk`` and of the raised
+pixel port registers from ``balance_clocks.tcl``, and the pin sides that the
+floorplan check and the integration notes give for the two clocks.
+
+``axi_clk``
+~~~~~~~~~~~
+
+At the pin, ``axi_clk`` is ``clk`` divided by two, rising with ``clk`` with no
+phase offset between the two pins. It enters beside ``clk`` and runs on a
+branch of its own, a copy of the head's branch with the same length and
+repeaters, to a small local tree in the head, padded like the others to the
+tile's insertion. Its registers' mean arrival then lies within 10 ps of
+``clk``'s at SS and tracks it at the other corners, since both paths are made
+of the same wire and cells. On route 3 the delay chain at the pin left the
+``axi_clk`` registers' mean 37.3 ps after ``clk``'s at SS, 25.6 ps at TT and
+12.9 ps at FF (top route 3 sign-off, commit 7ca43d5). The AXI ports take ``axi_clk`` at that mean
+arrival, which is the phase that their 50% budgets count from. The chip's skew
+between the two pins adds to the block's and is the chip's to count.
+
+Insertion by level and corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================== ========= ========= =========
+mean clock arrival (ps)                         SS        TT        FF
+=============================================== ========= ========= =========
+tile, clock pin to registers (timing views)     183.1     135.2     107.9
+top, clock pin to a tap (estimate)              217       168       139
+top, tap to registers (set to the tile's)       183       135       108
+top and tile registers from the clock pin       400       303       247
+tile clock pin from the clock pin               217       168       139
+=============================================== ========= ========= =========
+
+The tile's figures are from its timing views of tile ECO 1
+(``views_summary.txt`` of that build, commit 09133b3). In the flat check with
+the top's parasitics the same tile reads 193.7 ps at SS and 112.7 ps at FF
+(commit 9f195de), 10.6 and 4.8 ps more than its views. Each tile pin's target
+is the registers' mean less the tile's insertion, and it is balanced at SS.
+At FF the tile's ratio (107.9 / 183.1 = 0.589) and that of the delay cells that
+pad a local tree (0.587 for a chain of ``BUFx4_ASAP7_75t_L``) agree within a
+few ps. The trunk's ratio is 0.64 but common to both.
+
+Skew budget
+~~~~~~~~~~~
+
+Skew is the spread of every register and SRAM clock pin of both levels about
+its intended arrival, which is the registers' mean less its group's offset.
+It must stay within 100 ps at SS and at FF, so each sink must be within 50 ps
+of its intended arrival. The items below add up for the worst sink, a tile
+register.
+
+================================================== ======= ======= =====================
+item, each way (ps)                                SS      FF      measured (route 3,
+                                                                   tile ECO 1)
+================================================== ======= ======= =====================
+taps against one another                           5       5
+tile clock pin against its target                  10      10      30.6 / 32.8 spread
+tile registers about the tile's mean               15      10      26.0 / 16.1 spread
+tile insertion, views against flat                 5       3       10.6 / 4.8
+local tree against the tile at the other corner    0       5
+routing and extraction after the tree              10      7
+tile register, total                               45      40
+top register (taps, local tree, routing), total    30      22
+================================================== ======= ======= =====================
+
+The measured column is from the flat check (commit 9f195de). The tile's own
+spread already fits its share. The top's local trees get the top register's
+30 ps at SS and 22 ps at FF.
+
+Further limits on the same tree:
+
+* The eight tile clock pins stay within 20 ps of one another at SS and FF
+  (the tap match and equal stubs, 10 ps each way). The stall loop needs it.
+* Every port register, including the broadcast registers in front of the tile
+  inputs, stays within 30 ps of the registers' mean, against the 50 ps limit
+  on port-register skew. Route 3 had ``bc_ya`` registers 61 ps late.
+* Clock pin slew stays at most 60 ps at TT. The trunk gives 38 ps at each
+  repeater's input. A ``BUFx8_ASAP7_75t_L`` leaf reaches 46 ps at TT with
+  40 fF and 56 ps with 50 fF (OpenSTA, TT Liberty), so a leaf net carries at
+  most 45 fF, which is about 40 scan flop clock pins with their wire.
+
+Early groups
+~~~~~~~~~~~~
+
+============================== ===================================== =========
+group                          instances                             offset
+============================== ===================================== =========
+stall flag flops               ``hazard`` in each tile (8),          100 ps
+                               ``drain_full`` and ``input_empty``
+                               in the top
+SRAM clock pins                ``clk``, ``rclk``, ``wclk`` of the 20 none
+                               macros
+============================== ===================================== =========
+
+The stall's flag flops take their clock beside the nearest stage clock gate,
+so the loop starts at the depth of the tree where it ends. The offset is
+stated once, 100 ps before the registers' mean, for both corners. The gates'
+depth scales with the corner, so a flag flop that is 100 ps early at SS is
+about 60 ps early at FF and counts about 40 ps late against its intended
+arrival there. With the FF items above it still stays within 50 ps. The flat
+check read the hazard flops 67 to 98 ps early at SS and 26 to 59 ps early at
+FF, and the top's two flags 101 and 98 ps early at SS (commit 9f195de).
+
+The SRAM clock pins get no offset. The macros' typical view gives 218 ps from
+clock to read data and 50 ps of setup and of hold at every input, with 10% of
+derate each way. An early macro clock would help the read path and the hold
+at the macro inputs, and take the same time from the write and address setup.
+The read path does not need it, since 240 ps with derate and the channel fit
+the 0.4 ns that the tile's ``acc_rdata`` budget leaves outside the tile. For
+hold, 50 ps plus 8 ps of uncertainty at FF would take an offset of about
+100 ps at SS, since the offset shrinks with the corner, and that would take
+100 ps of the 0.4 ns left for setup, hold cells and the channel on every
+macro input. About 1,700 delay cells, one on each macro input, cost less, and
+the spine bands keep room for them. These timing figures rest on the macros'
+typical-only views and are estimates.
+
+Power grid and bumps
+--------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``.
+
+============ ====================================================================
+level        grid
+============ ====================================================================
+tile         M1 and M2 rails on every row, M5 straps 0.12 um wide every 10.8 um,
+             which are the tile's supply pins
+top          M1 and M2 rails, M5 and M6 straps every 5.4 um over the standard
+             cells, M7 at the same pitch, M8 and M9 straps 1.6 um wide every
+             6 um, with the supply pins on M9. The M6 straps join the tiles'
+             M5 straps.
+SRAMs        M5 straps every 2.16 um across the macros' M4 rails, with a 1 um
+             halo, tied to the top's M6
+============ ====================================================================
+
+We model the chip's bumps as 16 um pads on M9, one 50 um grid for each rail.
+The VSS grid is offset by half a pitch both ways, so neighbouring bumps are
+about 35 um apart, and the VDD grid has a row on the spine's centre line,
+where the accumulator macros draw most of the current. On the top's core this
+gives 33 VDD and 48 VSS pads. ``flow/cras_top/power_sources.py`` writes their
+feed points, under each pad on the M9 straps, into
+``signoff/cras_top.sources.toml``.
+
+Static IR drop is at most 3% per rail. Because the tile's drop adds to the
+top's at every tile, the share is 0.5% inside the tile and 2.5% at the top,
+which are the locked limits of the two levels. The macros are taken at 3 mW
+for each 128 x 64 macro and 5 mW for each 256 x 128 macro, which is 48 mW in
+the accumulator row, 6 mW for the stack and 10 mW for the edge list. The drop
+is analysed at the typical corner (0.7 V) with the power of the sustained
+workload.
+
+========== ============ ========================== =================================
+rail       tile         top                        sum against 3%
+========== ============ ========================== =================================
+VDD        0.38%        1.57% (11.0 mV)            1.95%
+           (2.65 mV)
+VSS        0.42%        1.81% (12.6 mV)            2.23%
+           (2.94 mV)
+========== ============ ========================== =================================
+
+The tile's figures are from the sign-off of tile ECO 1 (commit 09133b3) and
+the top's from the sign-off of top route 3 (commit 7ca43d5), where both worst
+points lie at a clock delay buffer in the head. The SRAM powers are the stated
+figures and their views are typical only, so the drops are estimates.
 
 Timing budgets
 --------------
@@ -458,30 +808,72 @@ interface                      budget       note
 ``seg_ready``                  0.45 ns out  from a flop
 ``pix_valid``, ``pix_data``    0.65 ns out  from two output banks through a select flop
 ``pix_ready``                  0.65 ns in   reaches only the FIFO's output stage
-AXI4-Lite                      50% of 2 ns  north edge
+AXI4-Lite                      50% of 2 ns  north edge, on ``axi_clk``
 scan                           50% of 10 ns shift mode; 0.2 ns in ``func``
 ============================== ============ ==============================================
 
-The stall loop, at SS over the 1.0 ns cycle: 30 ps uncertainty, 40 ps of data
-derate, 50 ps of skew and clock derate between any flag flop and any gate,
-0.08 ns from the flag flop to its tile pin, 0.35 ns in the top from a tile pin
-to every tile pin and to the enables of the top's own gates, and 0.30 ns inside
-the tile from its pin to its gate enables, which leaves 0.15 ns. The top
-balances the eight tiles' clock pins within 20 ps of one another, and clock
-skew across the hierarchy is at most 100 ps. SLVT is at most 28% of cells.
-
-The stall's flag flops (each tile's ``hazard``, the top's ``drain_full`` and
-``input_empty``) take their clock beside the nearest stage clock gate, so the
-loop starts at the depth of the clock tree where it ends, about 100 ps before
-the registers' mean arrival. The stage clock gates are cloned by location so
-that each copy drives at most 40 registers.
-
 A port's budget counts from the registers' mean late arrival, while the port
-register is timed with its own early arrival, so the 5% derates on a clock
-insertion of about 750 ps take about 75 ps from each pixel port path. The four
+register is timed with its own early arrival, so the two 5% derates take
+about 10% of the insertion from each port path. That was about 70 ps on the
+route 3 tree (690 ps at SS) and will be about 40 ps on the planned one
+(Clock tree). The four
 flops behind ``pix_ready`` (the head select and the full flags of the FIFO's
 output banks, and the credit flop) are therefore held within 10 ps of the
 mean, and their cells are placed at the pin.
+
+Stall loop
+~~~~~~~~~~
+
+The loop runs from a flag flop through its partition's pin, the OR at the
+spine's centre and the distribution to every tile pin, to the enables of the
+stage clock gates in every tile and in the top, in one cycle.
+
+=========================================================================== ========
+item at SS                                                                  budget
+=========================================================================== ========
+setup uncertainty                                                           30 ps
+data derate                                                                 40 ps
+skew and clock derate between any flag flop and any gate                    50 ps
+flag flop to its tile pin                                                   80 ps
+top, tile pin to every tile pin and to the top's gate enables               350 ps
+tile, its pin to its gate enables                                           300 ps
+left                                                                        150 ps
+=========================================================================== ========
+
+Both gate-enable lines include the gates' early clock and their setup.
+
+The clock plan gives the skew line 29 ps of clock derate and the tile clock
+pins' 20 ps (Clock tree). The tiles' ``stall`` input is budgeted at 0.67 ns
+from the registers' mean, which leaves the tile its 0.30 ns, and ``hazard``
+at 0.82 ns out, which leaves 0.08 ns to the pin.
+
+The top's leg has been measured well over its line, and we keep the plan's
+350 ps. Top placement 3 (commit d84845f) read 644 ps in the top with ideal
+clocks inside the tile, and top route 1 at global route (commit 62876a8) read
+650 ps from tile 7's hazard to tile 3's stall pin, with two buffered wires of
+110 to 120 ps each, because the OR of the ten flags sits far from the eastern
+tiles. The final report of top route 3 (commit 4b64b20) reads 494.7 ps from
+tile 4's hazard pin to tile 6's stall pin, and the loop met there by
++67.1 ps, since the flags' early clocks and the tile's own legs left room. The
+flat timing across the hierarchy (tile ECO 1 with top route 3) reads the stall
++49 ps at SS.
+
+Broadcast
+~~~~~~~~~
+
+``cras_bcast`` registers each piece at the spine's centre and every tile
+registers it in the next cycle, so the depth from the splitter to every
+tile's input register is the same. The cycle is split 0.5 ns in the top, from
+the broadcast registers to the farthest tile's ``bc_*`` pins (about 175 um to
+columns 0 and 3), and 0.5 ns in the tile from its pins to its input
+registers, as the tile's port budget states. The drain's ``dr_*`` inputs and
+the ``gray_*`` outputs take the same split. The flat timing reads the
+broadcast +37 ps at SS (tile ECO 1 with top route 3). The broadcast
+registers are port registers and are held to the 50 ps port-register skew,
+which route 3 missed with ``bc_ya`` registers 61 ps late.
+
+Clock skew across the hierarchy is at most 100 ps, and SLVT is at most 28% of
+cells.
 
 RTL freeze
 ----------
