@@ -1,0 +1,287 @@
+# PICTURE_ODB=build/cras_top/results/6_final.odb PICTURE_PNG=build/picture_h/cras_top_clock.png PICTURE_RUN="cras_top route 3" openroad -no_splash -threads 4 -exit scripts/top_picture.tcl
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc stop {message} {
+  puts stderr "top_picture: FAIL $message"
+  exit 1
+}
+
+# INPUTS
+set odb_file [setting PICTURE_ODB build/cras_top/results/6_final.odb]
+set png_file [setting PICTURE_PNG build/picture_h/cras_top_clock.png]
+set width [setting PICTURE_WIDTH 1200]
+set run_name [setting PICTURE_RUN ""]
+
+if {![file readable $odb_file]} {
+  stop "no database $odb_file"
+}
+if {[catch {read_db $odb_file} message]} {
+  stop "cannot read $odb_file: $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  stop "$odb_file holds no block"
+}
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# TILES AND MACROS
+# Macro groups by instance path with their highlight groups. The GUI's group
+# colours are fixed (2 cyan, 3 magenta, 4 red) and drawn at 40% opacity, so the
+# legend gives the colour they take on the picture.
+set macro_kinds {
+  edge_list   {u_head.u_edge_list.*}      3 "#9b379b" "edge list SRAM"
+  stack       {u_head.u_subdiv.u_stack*}  4 "#8a2626" "stack register file"
+  accumulator {g_tile*.u_acc_*}           2 "#268a8a" "accumulator register file"
+}
+set tiles {}
+set macros [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "cras_tile"} {
+    lappend tiles $inst
+    continue
+  }
+  if {![$master isBlock]} {
+    continue
+  }
+  set kind ""
+  foreach {name pattern group colour label} $macro_kinds {
+    if {[string match $pattern [$inst getName]]} {
+      set kind $name
+      break
+    }
+  }
+  if {$kind eq ""} {
+    stop "macro [$inst getName] ([$master getName]) fits no macro group"
+  }
+  dict lappend macros $kind $inst
+}
+if {[llength $tiles] != 8} {
+  stop "expected 8 cras_tile instances, found [llength $tiles]"
+}
+foreach {name pattern group colour label} $macro_kinds {
+  if {![dict exists $macros $name]} {
+    stop "no $label macros ($pattern)"
+  }
+}
+
+# CLOCK NETS
+# The tree is traced from the clock ports through buffers, inverters and clock
+# gates, so that the buffers repair_design put on the port net are included
+# along with the tree builder's and the flow's named buffers.
+set clock_ports {clk axi_clk}
+set clock_cells {^(BUF|HB|INV|CKINV|ICG)}
+set named_drivers {clkbuf* delaybuf* g_tile*clock_delay* axi_clk_delay*}
+set queue {}
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    stop "no clock port $port"
+  }
+  lappend queue [$bterm getNet]
+}
+set clock_nets [dict create]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  if {[dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  set kind sink
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp $clock_cells [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+        set kind tree
+      }
+    }
+  }
+  dict set clock_nets [$net getName] $kind
+}
+
+# Every net that a named clock buffer drives must have been reached.
+foreach inst [$block getInsts] {
+  foreach pattern $named_drivers {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![dict exists $clock_nets [$net getName]]} {
+        stop "clock net [$net getName] of [$inst getName] is not reached from the clock ports"
+      }
+    }
+    break
+  }
+}
+set tree_count [llength [lsearch -all [dict values $clock_nets] tree]]
+set sink_count [llength [lsearch -all [dict values $clock_nets] sink]]
+if {$tree_count == 0 || $sink_count == 0} {
+  stop "clock trace found $tree_count buffer nets and $sink_count sink nets"
+}
+
+# REGIONS
+# The head runs from the core's west edge to the first tile column, and the
+# east strip from the last column to the core's east edge.
+set core [$block getCoreArea]
+set columns [dict create]
+foreach tile $tiles {
+  set box [$tile getBBox]
+  dict set columns [$box xMin] [list [$box xMin] [$box xMax]]
+}
+set column_spans [lmap key [lsort -integer [dict keys $columns]] {dict get $columns $key}]
+if {[llength $column_spans] != 4} {
+  stop "tiles stand in [llength $column_spans] columns, not 4"
+}
+set regions [list [list head [$core xMin] [lindex $column_spans 0 0]]]
+set index 0
+foreach span $column_spans {
+  lappend regions [list "column $index" {*}$span]
+  incr index
+}
+lappend regions [list "east strip" [lindex $column_spans end 1] [$core xMax]]
+
+# Region outlines are special wires on M9 of a net made for the picture only.
+# M9 carries nothing but power here, and power is hidden, so the layer's colour
+# becomes the outline colour. The database is never written back.
+set outline_layer [$tech findLayer M9]
+if {$outline_layer eq "NULL"} {
+  stop "no layer M9 for the region outlines"
+}
+set outline_net [odb::dbNet_create $block picture_region_outlines]
+set outline_wire [odb::dbSWire_create $outline_net ROUTED]
+set line [expr {round(0.8 * $dbu)}]
+foreach region $regions {
+  lassign $region name x0 x1
+  set y0 [$core yMin]
+  set y1 [$core yMax]
+  foreach box [list \
+      [list $x0 $y0 $x1 [expr {$y0 + $line}]] \
+      [list $x0 [expr {$y1 - $line}] $x1 $y1] \
+      [list $x0 $y0 [expr {$x0 + $line}] $y1] \
+      [list [expr {$x1 - $line}] $y0 $x1 $y1]] {
+    odb::dbSBox_create $outline_wire $outline_layer {*}$box STRIPE
+  }
+}
+
+# RENDER
+proc render {} {
+  global block tiles macros macro_kinds clock_nets regions png_file width run_name
+  set die [$block getDieArea]
+  set die_x1 [um [$die xMax]]
+  set die_y1 [um [$die yMax]]
+
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+  gui::set_display_controls "Misc/Scale bar" visible false
+  gui::set_display_controls "Misc/Regions" visible false
+  gui::set_display_controls "Layers/*" color "#3c3c3c"
+  gui::set_display_controls "Layers/M9" color "#c8c8c8"
+
+  foreach {name pattern group colour label} $macro_kinds {
+    foreach inst [dict get $macros $name] {
+      gui::highlight_inst [$inst getName] $group
+    }
+  }
+  # The tree's upper levels are selected rather than highlighted, because the
+  # selection is drawn opaque and two pixels wide while highlight groups are
+  # translucent.
+  gui::set_display_controls "Misc/Highlight selected" visible true
+  dict for {net kind} $clock_nets {
+    if {$kind eq "tree"} {
+      gui::selection_add_net $net
+    } else {
+      gui::highlight_net $net 0
+    }
+  }
+
+  # Labels
+  foreach region $regions {
+    lassign $region name x0 x1
+    set x [um [expr {($x0 + $x1) / 2}]]
+    set anchor center
+    if {$name eq "east strip"} {
+      set x $die_x1
+      set anchor "right center"
+    }
+    add_label -position [list $x [expr {$die_y1 + 6}]] -anchor $anchor -color "#e0e0e0" -size 13 $name
+  }
+  foreach tile $tiles {
+    set box [$tile getBBox]
+    regexp {g_tile\\?\[(\d+)} [$tile getName] -> index
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    add_label -position [list $x $y] -color "#b0b0b0" -size 12 "tile $index"
+  }
+
+  # Legend
+  set macro_entries {}
+  foreach {name pattern group colour label} $macro_kinds {
+    lappend macro_entries $colour "$label ([llength [dict get $macros $name]])"
+  }
+  set wire_entries {
+    "#ffff00" "clock, port to buffers and clock gates"
+    "#20c020" "clock, last level to registers, SRAMs and tiles"
+    "#707070" "signal routing, M1 to M7"
+  }
+  set x 4
+  foreach entries [list $macro_entries $wire_entries] {
+    set y -10
+    foreach {colour text} $entries {
+      add_label -position [list $x $y] -anchor "left center" -color $colour -size 12 "\u25a0"
+      add_label -position [list [expr {$x + 9}] $y] -anchor "left center" -color "#e0e0e0" -size 11 $text
+      set y [expr {$y - 11}]
+    }
+    set x [expr {$x + 180}]
+  }
+  if {$run_name ne ""} {
+    add_label -position [list $die_x1 -32] -anchor "right center" -color "#a0a0a0" -size 11 $run_name
+  }
+
+  save_image -area [list -4 -38 [expr {$die_x1 + 4}] [expr {$die_y1 + 14}]] -width $width $png_file
+}
+
+# Without an X server Qt must be told to draw offscreen before the GUI starts.
+# An error inside gui::show reaches the caller only as GUI-0070, so it is
+# caught and kept here.
+if {![ord::openroad_gui_compiled]} {
+  stop "this openroad is built without the GUI and cannot save images"
+}
+if {![info exists ::env(DISPLAY)] || $::env(DISPLAY) eq ""} {
+  set ::env(QT_QPA_PLATFORM) offscreen
+}
+file delete -force $png_file
+set render_error ""
+gui::show {
+  if {[catch render message]} {
+    set render_error $message
+  }
+} false
+if {$render_error ne ""} {
+  stop "rendering failed: $render_error"
+}
+if {![file exists $png_file] || [file size $png_file] == 0} {
+  stop "no image was written to $png_file"
+}
+puts "top_picture: [dict size $clock_nets] clock nets ($tree_count to buffers or clock gates, $sink_count to sinks), [llength $tiles] tiles, [llength [concat {*}[dict values $macros]]] macros"
+puts "top_picture: wrote $png_file ([file size $png_file] bytes)"
