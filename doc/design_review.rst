@@ -310,3 +310,138 @@ the name in the last column.
        (Accumulator and gray).
      - ``full-dose carry`` in ``rows``, and model tests. The drain before
        the fix fails it.
+
+Clock structure review
+----------------------
+
+The clocking section of the specification was read against the requirements
+alone, and its cases were worked with OpenSTA on the kit's Liberty (LVT, SS,
+TT and FF). The fixes are in the specification's Clock tree section. No run
+has built the planned tree yet, so the last column names the run that touched
+a case, where there is one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Skew at SS and FF. A single 100 ps offset for the flag flops leaves
+       them 41 to 74 ps late at FF, over 50 ps each way, because the gates'
+       depth scales with the corner. The tile's insertion in context is
+       10.6 ps over its views against a 5 ps line, and the tile register
+       figure was a spread (26.0 ps), not a deviation. HB padding would end
+       a local tree up to 8 ps early at FF.
+     - serious
+     - Each flag flop's intended arrival is its gate's arrival at each
+       corner (77.2 ps before the mean at SS and 44.4 ps at FF in context),
+       with the top's gates at the tile's depth. Local trees are set to the
+       tile's insertion in context (193.7 ps at SS) and padded with buffers.
+       The tile register figure is its largest deviation, 14.6 ps at SS.
+       The tile register then totals 40 ps at SS and 32 ps at FF.
+     - No run covers it yet. The flat clock skew check of top route 3 and
+       tile ECO 1 (commit 9f195de) shows the fault, and that check still
+       holds the flags to 100 ps.
+   * - C2
+     - Hold at the SRAM inputs at FF. One HB4 gives 33 to 39 ps, while an
+       input needs 26 ps with no skew, 46 ps at 20 ps between the launching
+       register and the macro clock, and 88 ps at the budgeted 62 ps. The
+       plan of one cell on each of about 1,700 inputs (R12) understated the
+       count and the setup cost two to three times.
+     - serious
+     - A launch-to-macro skew budget of 20 ps at FF, and two cells (HB4 and
+       HB2) on each accumulator input, about 3,400 cells and 115 ps at SS.
+       An early macro clock of about 40 ps would cost the same setup, and
+       is not taken because the read path does not need it.
+     - No run covers it yet. These figures rest on the macros' typical-only
+       views.
+   * - C3
+     - Scan links between taps. A link keeps 14 ps of hold at FF with no
+       skew. From a tile in column 0 to one in column 3 at the budgeted skew
+       it needs about 86 ps (three HB4), over about 150 to 200 links.
+     - minor
+     - A fixed chain order along the spine, and a lockup latch at each
+       tile's scan outputs and at each crossing between top local trees,
+       about 100 latches. This is a plan and is not in the RTL or the flow.
+     - No run covers it yet. Top route 3 ended 2.9 ps short of hold at FF on
+       a scan link, on the builder's tree without latches.
+   * - C4
+     - ``axi_clk`` phase. A copy of the head's 289 um branch cannot reach
+       the head's tap 392 um from the pin. Without the 103 um rise
+       ``axi_clk`` arrives about 63 ps early at SS and 40 ps at FF. The
+       insertion table had no ``axi_clk`` row.
+     - minor
+     - ``axi_clk`` runs on a copy of the whole 392 um path with the same
+       repeaters, its local tree is padded with buffers, and the insertion
+       table has its row. The constraints assume no skew between the two
+       pins, and the two trunks are routed with a shield or a free track.
+     - No run covers it yet. Top clock tree 5 moved only ``clk``'s sinks.
+   * - C5a
+     - Stall loop skew line. Its 50 ps held the derate (29 ps) and the tile
+       pins (20 ps), but not the spread of gate arrivals (10 to 15 ps), the
+       tile's shift in context at gate depth (7 ps) or a gate depth
+       mismatch between levels (up to 33 ps), 71 to 104 ps in all.
+     - minor
+     - Top gates at the tile's depth, and an 80 ps line taken from the
+       150 ps left, which keeps 120 ps. This replaces R5's 50 ps line. The
+       stall loop's own table in the specification still shows 50 ps.
+     - No run covers it yet. Top route 3 met the loop by 67.1 ps on the
+       builder's tree.
+   * - C5b
+     - Tile clock pin window. The skew table allowed taps at 5 ps and the
+       pin at 10 ps each way, a 30 ps window against the stated 20 ps.
+     - minor
+     - The pin line is 5 ps each way against its tap, so taps and pins give
+       the 20 ps window. The flat clock skew check measures the window as a
+       figure of its own.
+     - No run covers it yet. Top route 3 read 30.6 ps at SS and 32.8 ps at
+       FF on the builder's tree (commit 9f195de). Top clock tree 5 ran the
+       trunk and taps only, at the tree stage, with the pins on the west
+       edge.
+   * - C5c
+     - Port-register skew. The planned 30 ps equals the top register
+       budget at SS (22 ps at FF), and the port-path derate is 10% of the
+       insertion as stated.
+     - none
+     - Holds. The four ``pix_ready`` flops meet 10 ps if they share a leaf
+       driver.
+     - No run of the planned tree yet. Top clock tree 4 moved late port
+       registers up the builder's tree, made the latest later (879.5 to
+       901.6 ps) and was reverted.
+   * - C5d
+     - Clock pin slew. A clone gate that takes the place of a buffer level
+       and drives 45 fF gives 88 ps at TT as ``ICGx4`` and 73 ps as
+       ``ICGx5``, over 60 ps.
+     - minor
+     - A gate copy that drives registers directly is ``ICGx6p67DC`` or
+       larger (53 ps), or drives a ``BUFx8`` leaf. The 60 ps is a TT target
+       only, and the ``BUFx8`` leaf gives 75 ps at SS.
+     - No run covers it yet. Top route 3 had 94 ps at TT on the pixel port
+       registers raised one level.
+   * - C5e
+     - Pin move. M6 is horizontal, so the 103 um rise and the 44.6 um stubs
+       cannot run on it. The column tap on the spine's centre line falls in
+       the macro row, and the equal branches need about 710 um of meander,
+       most of it within 60 um of the spine's centre, with no stated track
+       budget.
+     - minor
+     - The rise and stubs run on M7 at about the same delay. Taps and
+       repeaters are placed at legal sites beside the macro row with equal
+       stubs. The meanders are hairpins in the logic bands away from the
+       broadcast and stall cells, at most nine M6 tracks at any x.
+     - No run covers it yet. Top clock tree 5 kept the pins on the west
+       edge.
+   * - C5f
+     - Measured column. Every measured skew figure is from the builder's
+       tree of route 3, which the plan replaces, and the planned items for
+       taps and routing have no derivation.
+     - minor
+     - The planned items are marked as estimates until a run with the
+       scripted trunk from the south edge.
+     - Top route 3, the builder's tree measured by the flat clock skew check
+       (commit 9f195de). No run of the scripted trunk from the south edge
+       yet.

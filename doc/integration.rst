@@ -56,7 +56,12 @@ and 12.9 ps at FF. The tile's figures are from its timing views of tile ECO 1
 9f195de). The timing views of both levels carry these delays. The
 specification plans a new clock tree for the top, with the clock pins moved
 to the middle of the south edge, which will change the insertion to about
-400 ps at SS and the pin map. The views handed over now are those of route 3.
+411 ps at SS and the pin map. The views handed over now are those of route 3.
+
+Both clocks are created at time zero at their pins, so the block's
+constraints assume no skew between the rising edges of ``clk`` and
+``axi_clk`` at the pins. Any skew that the chip leaves between them adds to
+every path between the two clocks and is not in the block's budgets.
 
 Resets
 ------

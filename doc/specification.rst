@@ -549,6 +549,10 @@ block needed 12,915 hold buffers. Across the hierarchy that was 257.2 ps of
 skew at SS and 199.1 ps at FF (clock skew check on the final netlists of top
 route 3 and tile ECO 1, commit 9f195de).
 
+Every figure of the planned tree below is an estimate until a run with the
+scripted trunk from the south edge. Top clock tree 5 ran the trunk and taps
+only, at the tree stage, with the clock pins still on the west edge.
+
 Structure of the top's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -557,29 +561,53 @@ Structure of the top's tree
   columns and the east strip.
 * Every tap has a branch of its own from the root. The branches run on M6
   with a ``BUFx12_ASAP7_75t_L`` repeater at most every 100 um, and each has
-  the length of the longest one (289 um, to the head). Branches to nearer taps
-  take the extra length as meanders in the spine's logic bands. Every tap then
-  sees the same wire and the same cells, so the taps stay matched at every
-  corner and not only at the one where the tree was balanced.
-* A column's tap is placed at the column's centre, where both of its tiles
-  have their clock pin (x = 54.72 um of the tile's own frame, on the
-  spine-facing edge). The north and the south tile of a column are each
-  44.6 um from the tap and get stubs of equal length.
+  the length of the longest one (289 um, to the head). Every tap then sees the
+  same wire and the same cells, so the taps stay matched at every corner and
+  not only at the one where the tree was balanced.
+* The nearer taps (60.7 um from the root for columns 1 and 2, 182.3 um for
+  columns 0 and 3, 249.7 um for the east strip) take the extra length as
+  hairpins in the logic bands: 229, 107 and 40 um, about 710 um and seven
+  more repeaters in all. The hairpins run outwards from their taps, clear of
+  the broadcast registers and the stall OR within 60 um of the spine's
+  centre. At any x at
+  most four clock wires run side by side, which with a free M6 track beside
+  each takes nine tracks (0.6 um of band height at the 0.064 um pitch).
+* The tile clock pins of a column sit at its centre (x = 54.72 um of the
+  tile's own frame, on the spine-facing edge), 44.6 um north and south of the
+  centre line. That point falls between the column's two accumulator pairs in
+  the macro row, so the tap buffer is placed at the nearest legal site at the
+  edge of a logic band, and the shorter stub is lengthened to match the
+  other. Every repeater is likewise placed at a legal site beside the macro
+  row, and the trunk script fixes each site.
+* The 103 um rise from the pin and the stubs are vertical and run on M7,
+  since M6 is horizontal. M7 (0.0125 kOhm and 0.147 fF per um) gives about
+  the delay of M6, and the rise is common to every sink.
 * A local tree runs from each tap to the registers, the stage clock gates and
-  the SRAM clock pins of its region. Its insertion is set to the tile's own
-  insertion at SS, with delay cells at its first level where the region is
-  small. A tile clock pin then hangs on its tap directly, and registers on the
-  two sides of a tile boundary arrive together.
+  the SRAM clock pins of its region. Its insertion is set to the tile's
+  insertion in context at SS (Insertion by level and corner), padded with
+  ``BUFx4_ASAP7_75t_L`` buffers at its first level where the region is
+  small. HB delay cells are not used for padding, because they scale 0.54
+  from SS to FF against the tile's 0.58 and would leave a padded tree up to
+  8 ps early at FF. A tile clock pin then hangs on its tap directly, and
+  registers on the two sides of a tile boundary arrive together.
 * The top's stage clock gates are cloned by location like the tile's, at most
   40 registers a copy, and each copy takes the place of a buffer level of its
-  local tree. Gated and ungated registers in one region sit at one depth.
+  local tree. The copies sit at the tile's gate depth, 116.5 ps after the tap
+  at SS, so that one intended arrival serves the flag flops of both levels
+  (Early groups). Gated and ungated registers in one region sit at one depth.
+* A gate copy that drives registers directly is ``ICGx6p67DC_ASAP7_75t_L``
+  or larger, or drives a ``BUFx8_ASAP7_75t_L`` leaf. At 45 fF the
+  ``ICGx6p67DC`` gives 53 ps of output slew at TT, where ``ICGx4`` gives
+  88 ps and ``ICGx5`` 73 ps.
 * The SRAM clock pins are leaves of their region's local tree at the
   registers' depth (see Early groups).
 * No sink is moved to the net in front of its leaf buffer, and no clock port
   carries a chain of delay buffers. Route 3 did both. The seven pixel port
   registers that were raised one level saw 94 ps of clock pin slew at TT, and
   the 24 buffers on ``axi_clk`` matched its registers to ``clk``'s at SS with
-  cells alone.
+  cells alone. Top clock tree 4 moved late port registers up the builder's
+  tree and made the latest one later (879.5 to 901.6 ps), so port registers
+  are placed by the structure above and not moved afterwards.
 
 Clock pins
 ~~~~~~~~~~
@@ -591,13 +619,13 @@ rises 103 um in the channel to the root. The resets stay on the west edge,
 because they reach only their synchronizers in the head and are bounded at
 1 ns.
 
-The reason is the stall loop. Its budget has one line of 50 ps for skew and
-clock derate between any flag flop and any stage gate, and the 5% derates
-apply to every clock stage after the last one that launch and capture share.
-From the west end the trunk has to reach the east strip, 593 um away, and the
-branches split near the pin, so that the head's gates and a tile in column 3
-share almost nothing. From the middle of the south edge they share the 103 um
-rise and split at the root.
+The reason is the stall loop. Its skew line covers skew and clock derate
+between any flag flop and any stage gate, and the 5% derates apply to every
+clock stage after the last one that launch and capture share. From the west
+end the trunk has to reach the east strip, 593 um away, and the branches split
+near the pin, so that the head's gates and a tile in column 3 share almost
+nothing. From the middle of the south edge they share the 103 um rise and
+split at the root.
 
 We estimated the trunk's delay with OpenSTA on a chain of
 ``BUFx12_ASAP7_75t_L`` (LVT, the kit's Liberty by corner) with a repeater
@@ -616,43 +644,58 @@ pin position                                            x = 0,         x = 343.6
 longest path from the pin to a tap                      593 um         392 um
 trunk delay SS / TT / FF (ps)                           315 / 244 /    217 / 168 /
                                                         201            139
-register insertion SS / TT / FF (ps)                    498 / 379 /    400 / 303 /
-                                                        309            247
+register insertion SS / TT / FF (ps)                    509 / 387 /    411 / 311 /
+                                                        314            252
 unshared clock path, head gate to column 3 tile gate    about 405 ps   about 285 ps
 its derate, 5% on each side                             40 ps          29 ps
-left of the stall's 50 ps for skew                      10 ps          21 ps
-derate on a port path, 10% of the insertion             50 ps          40 ps
+flag flop against gate, with that derate                85 ps          74 ps
+derate on a port path, 10% of the insertion             51 ps          41 ps
 ======================================================= ============== ================
 
-From the west end the tile clock pins alone, at up to 20 ps apart, would
-overrun the stall's line, so the pins move. The unshared path is the branch to
-a tap plus the tile's clock path down to its gates (116.5 ps at SS from the
-tile pin to the hazard flop, which sits at the gates' depth). A port path
-shares only the pin's buffer, so both 5% derates act on its whole insertion.
+The unshared path is the branch to a tap plus the tile's clock path down to
+its gates (116.5 ps at SS from the tile pin to the hazard flop, which sits at
+the gates' depth). A port path shares only the pin's buffer, so both 5%
+derates act on its whole insertion.
+
+A flag flop and a gate in another partition differ by the derate, the tile
+clock pin window (20 ps, Skew budget), the spread of gate arrivals within a
+level (15 ps) and the match of the top's gate depth to the tile's (10 ps).
+From the south edge that is 74 ps, so the stall loop's skew line is 80 ps,
+taken from the 150 ps that its budget left, which keeps 120 ps (Stall loop,
+Timing budgets). From the west end it would be 85 ps, so the pins move.
 
 What the flow has to change for this: the pin regions for ``clk`` and
 ``axi_clk`` in ``flow/cras_top/pins.tcl`` (bottom edge, within the channel
 between columns 1 and 2), a scripted trunk and branches with their repeaters
-on M6 in the tree stage ahead of the builder, which then builds only the local
-trees from the taps, the clock wire model of the trunk (the tree stage now
-takes M5's), the removal of the delay chain on ``axi_clk`` and of the raised
-pixel port registers from ``balance_clocks.tcl``, and the pin sides that the
+on M6 and the rise and stubs on M7 in the tree stage ahead of the builder,
+which then builds only the local trees from the taps, the gate copies at the
+tile's depth, the clock wire model of the trunk (the tree stage now takes
+M5's), the removal of the delay chain on ``axi_clk`` and of the raised pixel
+port registers from ``balance_clocks.tcl``, and the pin sides that the
 floorplan check and the integration notes give for the two clocks.
 
 ``axi_clk``
 ~~~~~~~~~~~
 
-At the pin, ``axi_clk`` is ``clk`` divided by two, rising with ``clk`` with no
-phase offset between the two pins. It enters beside ``clk`` and runs on a
-branch of its own, a copy of the head's branch with the same length and
-repeaters, to a small local tree in the head, padded like the others to the
-tile's insertion. Its registers' mean arrival then lies within 10 ps of
-``clk``'s at SS and tracks it at the other corners, since both paths are made
-of the same wire and cells. On route 3 the delay chain at the pin left the
-``axi_clk`` registers' mean 37.3 ps after ``clk``'s at SS, 25.6 ps at TT and
-12.9 ps at FF (top route 3 sign-off, commit 7ca43d5). The AXI ports take ``axi_clk`` at that mean
-arrival, which is the phase that their 50% budgets count from. The chip's skew
-between the two pins adds to the block's and is the chip's to count.
+At the pin, ``axi_clk`` is ``clk`` divided by two, rising with ``clk``. The
+block's constraints assume no skew between the two pins, so any skew there
+adds to every check between the two clocks and is the chip's to count
+(integration notes). ``axi_clk`` enters beside ``clk`` and runs on a copy of
+``clk``'s whole path from the pin to the head's tap: the 103 um rise and the
+289 um branch, 392 um with the same repeaters. A copy of the branch alone
+cannot reach the tap, and leaving out the rise would put ``axi_clk`` about
+63 ps early at SS. Its small local tree in the head is padded with buffers to
+the tile's insertion like the others. Its registers' mean arrival then lies
+within about 10 ps of ``clk``'s at SS and tracks it at the other corners
+(Insertion by level and corner), since both paths are made of the same wire
+and cells. The two trunks run side
+by side for 392 um at different frequencies, so they are routed with a shield
+or a free track between them.
+
+On route 3 the delay chain at the pin left the ``axi_clk`` registers' mean
+37.3 ps after ``clk``'s at SS, 25.6 ps at TT and 12.9 ps at FF (top route 3
+sign-off, commit 7ca43d5). The AXI ports take ``axi_clk`` at that mean
+arrival, which is the phase that their 50% budgets count from.
 
 Insertion by level and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -661,28 +704,31 @@ Insertion by level and corner
 mean clock arrival (ps)                         SS        TT        FF
 =============================================== ========= ========= =========
 tile, clock pin to registers (timing views)     183.1     135.2     107.9
+tile, clock pin to registers (in context)       193.7     143       112.7
 top, clock pin to a tap (estimate)              217       168       139
-top, tap to registers (set to the tile's)       183       135       108
-top and tile registers from the clock pin       400       303       247
+top, tap to registers (set to the tile's)       194       143       113
+top and tile registers from the clock pin       411       311       252
 tile clock pin from the clock pin               217       168       139
+``axi_clk`` registers from their pin            411       311       252
 =============================================== ========= ========= =========
 
-The tile's figures are from its timing views of tile ECO 1
-(``views_summary.txt`` of that build, commit 09133b3). In the flat check with
-the top's parasitics the same tile reads 193.7 ps at SS and 112.7 ps at FF
-(commit 9f195de), 10.6 and 4.8 ps more than its views. Each tile pin's target
-is the registers' mean less the tile's insertion, and it is balanced at SS.
-At FF the tile's ratio (107.9 / 183.1 = 0.589) and that of the delay cells that
-pad a local tree (0.587 for a chain of ``BUFx4_ASAP7_75t_L``) agree within a
-few ps. The trunk's ratio is 0.64 but common to both.
+The tile's views are those of tile ECO 1 (``views_summary.txt`` of that build,
+commit 09133b3). In context, in the flat check with the top's parasitics
+(commit 9f195de), the same tile reads 10.6 ps more at SS and 4.8 ps more at
+FF. The TT figure in context is scaled from the views. The local trees, and so
+each tile pin's target, are set from the figures in context: the target is the
+registers' mean less the tile's insertion in context, balanced at SS. From SS
+to FF the buffer padding scales 0.58 (``BUFx4_ASAP7_75t_L``, rising edge) and
+the tile 0.582 in context, so a local tree stays within about 1 ps of the
+tiles at FF. The trunk's ratio is 0.64 but common to both.
 
 Skew budget
 ~~~~~~~~~~~
 
 Skew is the spread of every register and SRAM clock pin of both levels about
-its intended arrival, which is the registers' mean less its group's offset.
-It must stay within 100 ps at SS and at FF, so each sink must be within 50 ps
-of its intended arrival. The items below add up for the worst sink, a tile
+its intended arrival (the registers' mean, or that of its early group). It
+must stay within 100 ps at SS and at FF, so each sink must be within 50 ps of
+its intended arrival. The items below add up for the worst sink, a tile
 register.
 
 ================================================== ======= ======= =====================
@@ -690,65 +736,112 @@ item, each way (ps)                                SS      FF      measured (rou
                                                                    tile ECO 1)
 ================================================== ======= ======= =====================
 taps against one another                           5       5
-tile clock pin against its target                  10      10      30.6 / 32.8 spread
-tile registers about the tile's mean               15      10      26.0 / 16.1 spread
-tile insertion, views against flat                 5       3       10.6 / 4.8
-local tree against the tile at the other corner    0       5
+tile clock pin against its tap                     5       5       30.6 / 32.8 spread
+tile registers, largest deviation from its mean    15      10      14.6 / 9.3
+tile insertion in context against the target       5       3       10.6 / 4.8 (views)
+local tree against the tile at the other corner    0       2
 routing and extraction after the tree              10      7
-tile register, total                               45      40
+tile register, total                               40      32
 top register (taps, local tree, routing), total    30      22
 ================================================== ======= ======= =====================
 
-The measured column is from the flat check (commit 9f195de). The tile's own
-spread already fits its share. The top's local trees get the top register's
-30 ps at SS and 22 ps at FF.
+The measured column is from the flat check (commit 9f195de) on the builder's
+tree, which this plan replaces. The tile registers' figure is the largest
+deviation of any register from its own tile's mean, read from that check's
+list of clock pins. Their spread is 25.9 / 16.0 ps, but it is not symmetric
+(11.3 ps early and 14.6 ps late at SS). The taps, tile pin and routing items
+have no measurement yet. Top clock tree 5 matched its six tap means within
+23 ps at the tree stage, on a serial chain from the west edge with placement
+parasitics. The top's local trees get the top register's 30 ps at SS and
+22 ps at FF.
 
 Further limits on the same tree:
 
 * The eight tile clock pins stay within 20 ps of one another at SS and FF
-  (the tap match and equal stubs, 10 ps each way). The stall loop needs it.
+  (the taps and pin lines above, 10 ps each way). The stall loop needs it,
+  and the clock skew check reports it as a figure of its own.
 * Every port register, including the broadcast registers in front of the tile
   inputs, stays within 30 ps of the registers' mean, against the 50 ps limit
   on port-register skew. Route 3 had ``bc_ya`` registers 61 ps late.
 * Clock pin slew stays at most 60 ps at TT. The trunk gives 38 ps at each
   repeater's input. A ``BUFx8_ASAP7_75t_L`` leaf reaches 46 ps at TT with
   40 fF and 56 ps with 50 fF (OpenSTA, TT Liberty), so a leaf net carries at
-  most 45 fF, which is about 40 scan flop clock pins with their wire.
+  most 45 fF, which is about 40 scan flop clock pins with their wire. The
+  60 ps is a TT design target, since the same leaf gives 75 ps at SS.
 
 Early groups
 ~~~~~~~~~~~~
 
-============================== ===================================== =========
-group                          instances                             offset
-============================== ===================================== =========
-stall flag flops               ``hazard`` in each tile (8),          100 ps
-                               ``drain_full`` and ``input_empty``
+============================== ===================================== ==========================
+group                          instances                             intended arrival
+============================== ===================================== ==========================
+stall flag flops               ``hazard`` in each tile (8),          neighbouring stage gate's,
+                               ``drain_full`` and ``input_empty``    at each corner
                                in the top
-SRAM clock pins                ``clk``, ``rclk``, ``wclk`` of the 20 none
+SRAM clock pins                ``clk``, ``rclk``, ``wclk`` of the 20 registers' mean
                                macros
-============================== ===================================== =========
+============================== ===================================== ==========================
 
 The stall's flag flops take their clock beside the nearest stage clock gate,
-so the loop starts at the depth of the tree where it ends. The offset is
-stated once, 100 ps before the registers' mean, for both corners. The gates'
-depth scales with the corner, so a flag flop that is 100 ps early at SS is
-about 60 ps early at FF and counts about 40 ps late against its intended
-arrival there. With the FF items above it still stays within 50 ps. The flat
-check read the hazard flops 67 to 98 ps early at SS and 26 to 59 ps early at
-FF, and the top's two flags 101 and 98 ps early at SS (commit 9f195de).
+so the loop starts at the depth of the tree where it ends. The gates' depth
+scales with the corner, so the offset is given at each corner. In context the
+tile's gates sit 77.2 ps before its registers' mean at SS and 44.4 ps at FF
+(flat check, commit 9f195de, the same in all eight tiles). The views with the
+flat gate depth give 66.6 ps at SS (183.1 less 116.5 ps) and about 39 ps at
+FF. The top's gates are built to the tile's depth in context, so the figures
+in context serve both levels. A single 100 ps offset fails at FF. The flat
+check read the hazard flops 26 to 59 ps before the mean at FF, which is 41 to
+74 ps late against the mean less 100 ps, and the top's two flags 101 and
+98 ps early at SS on the builder's tree. The clock skew check
+(``scripts/clock_skew.tcl``) still holds all three groups to 100 ps at both
+corners, and so does the comment at the tile sign-off's offset entry, so both
+are open until they take these figures.
 
-The SRAM clock pins get no offset. The macros' typical view gives 218 ps from
-clock to read data and 50 ps of setup and of hold at every input, with 10% of
-derate each way. An early macro clock would help the read path and the hold
-at the macro inputs, and take the same time from the write and address setup.
-The read path does not need it, since 240 ps with derate and the channel fit
-the 0.4 ns that the tile's ``acc_rdata`` budget leaves outside the tile. For
-hold, 50 ps plus 8 ps of uncertainty at FF would take an offset of about
-100 ps at SS, since the offset shrinks with the corner, and that would take
-100 ps of the 0.4 ns left for setup, hold cells and the channel on every
-macro input. About 1,700 delay cells, one on each macro input, cost less, and
-the spine bands keep room for them. These timing figures rest on the macros'
-typical-only views and are estimates.
+The SRAM clock pins are held to the registers' mean. The macros' typical view
+gives 218 ps from clock to read data and 50 ps of setup and of hold at every
+input, with 10% of derate each way. At FF a macro input needs 55 ps of hold,
+8 ps of uncertainty and about 11 ps of clock derate against a minimum data
+path of about 48 ps, and more for any skew between the launching register and
+the macro clock pin. That launch-to-macro skew is budgeted at 20 ps at FF.
+The two share the column tap, so the taps and pin lines drop out of it.
+Each input then needs about 46 ps more, which is two delay cells
+(``HB4xp67_ASAP7_75t_L`` and ``HB2xp67_ASAP7_75t_L``) on each accumulator
+input, about 3,400 cells in the spine bands. They cost about 115 ps at SS,
+which leaves about 180 ps of the 0.4 ns outside the tile for the pair channel
+(400 less 55, 30, 18 of clock derate and 115 ps), to be confirmed in the
+tile's port budget. The stack and edge-list inputs launch from the head's
+local tree and need one or two cells.
+
+We keep the macro clocks at the mean rather than make them an early group of
+about 40 ps at SS (23 ps at FF) with one cell per input, which would cost
+about the same setup. The read path does not need the 40 ps, since 240 ps
+with derate and the channel fit the 0.4 ns that the tile's ``acc_rdata``
+budget leaves outside the tile. The cells can be sized per input after
+extraction, and the skew check keeps one early group. These timing figures
+rest on the macros' typical-only views and are estimates.
+
+Scan links
+~~~~~~~~~~
+
+A scan link between flops on different local trees sees their skew and the
+derate of their unshared clock path. ``SDFHx1_ASAP7_75t_L`` gives 25.1 ps
+from clock to QN at FF against 2.8 ps of hold at SI, so a link without skew
+keeps 14 ps after the 8 ps uncertainty. A link from a tile in column 0 to one
+in column 3 at the budgeted skew would need about 86 ps of delay at FF, three
+delay cells. Route 3 stitched the top's core flops in strips by location and
+ended 2.9 ps short of hold at FF on a scan link. We plan lockup latches on
+these links instead of hold buffers:
+
+* Each top chain runs through its four tile chains and its strip of core flops
+  in a fixed order along the spine, and enters each tile once.
+* A ``DLLx1_ASAP7_75t_L`` latch, transparent while its clock is low and
+  clocked from the launching side, sits at each tile's eight scan outputs
+  (64 in all) and at every crossing between two of the top's local trees,
+  about 100 latches.
+* A latched link keeps about half the shift period (5 ns) of hold margin, and
+  the scan shift simulation passes through the latches.
+
+Neither the chain order nor the latches are in the RTL or the flow yet.
 
 Power grid and bumps
 --------------------
@@ -833,17 +926,17 @@ item at SS                                                                  budg
 =========================================================================== ========
 setup uncertainty                                                           30 ps
 data derate                                                                 40 ps
-skew and clock derate between any flag flop and any gate                    50 ps
+skew and clock derate between any flag flop and any gate                    80 ps
 flag flop to its tile pin                                                   80 ps
 top, tile pin to every tile pin and to the top's gate enables               350 ps
 tile, its pin to its gate enables                                           300 ps
-left                                                                        150 ps
+left                                                                        120 ps
 =========================================================================== ========
 
 Both gate-enable lines include the gates' early clock and their setup.
 
-The clock plan gives the skew line 29 ps of clock derate and the tile clock
-pins' 20 ps (Clock tree). The tiles' ``stall`` input is budgeted at 0.67 ns
+The skew line's 80 ps is derived in Clock tree, from 29 ps of clock derate,
+the tile clock pins' 20 ps and the gates' spread and depth match. The tiles' ``stall`` input is budgeted at 0.67 ns
 from the registers' mean, which leaves the tile its 0.30 ns, and ``hazard``
 at 0.82 ns out, which leaves 0.08 ns to the pin.
 
