@@ -341,11 +341,17 @@ offered in the first cycle after the release is taken at edge R+4.
 An AXI reset returns ``CTRL``, ``FLAT_TOL`` and the AXI handshake to their
 reset values. A write or read whose response has not been taken by S+3 gets
 none. A write of 1 to ``CTRL.CLEAR`` or ``ERROR.OVERRUN`` taken at an edge
-from S+1 to S+3 may or may not act, and one taken earlier acts. The core keeps
-running while the AXI domain is in reset, as if ``ENABLE`` were set, and the
-records that it accepts then take the tolerance of the record before them. ``ERROR`` and the counters are kept.
-From R+3 the slave takes a write or read offered in the first cycle, and the
-next record accepted takes ``FLAT_TOL`` as usual.
+from S+1 to S+3 may or may not act, and one taken earlier acts. ``ERROR`` and
+the counters are kept. From R+3 the slave takes a write or read offered in the
+first cycle.
+
+The core sees the AXI domain in reset one ``axi_clk`` edge before the ports,
+at the ``clk`` edges after ``axi_clk`` edge S+2 up to and including the one at
+R+2. At those edges the core runs as if ``ENABLE`` were set, and each record
+accepted takes the tolerance of the record before it. A render tile that waits
+on ``ENABLE`` clear therefore starts, and sends its rows, exactly as it would
+after a write of 1 to ``CTRL.ENABLE`` taken at ``axi_clk`` edge S+2. From the
+``clk`` edge after R+2 the records take ``FLAT_TOL`` as usual.
 
 The two resets are independent. When both are asserted, in either order and
 with any overlap, each acts as its own column gives.

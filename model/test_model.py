@@ -202,6 +202,29 @@ class AreaTest(unittest.TestCase):
         self.assertEqual(model.column_adds(piece(223, 0, 223, 1, 0), 4, 0)[0], 0)
         self.assertEqual(model.column_adds(piece(223, 0, 223, 1, 0), 5, 0)[0], -1)
 
+    def test_crossing_product_bound(self):
+        # The tile forms (B_k - Xl) * |s| + 2^15 in 40 bits. A piece is at most one
+        # row high, so the product stays near 2^24, well under the 2^33 that
+        # scripts/cross_product_bound.py derives from the chord's x range alone.
+        generator = random.Random(38)
+        chords = [(0, -32768, dx, 32767) for dx in (1, 2, 255, 256, 257, 4096, 65535, -1, -65535)]
+        chords += [tuple(generator.randint(-32768, 32767) for _ in range(4)) for _ in range(400)]
+        largest = 0
+        for chord in chords:
+            low = min(chord[0], chord[2])
+            high = max(chord[0], chord[2])
+            for cut in model.split_chord(chord):
+                x_left = min(cut["xa"], cut["xb"])
+                x_right = max(cut["xa"], cut["xb"])
+                self.assertTrue(low <= x_left <= x_right <= high, (chord, cut))
+                for tile_id in range(model.TILES):
+                    for k in range(model.COLUMNS + 1):
+                        boundary = 256 * (tile_id * model.COLUMNS + k)
+                        if x_left < boundary < x_right:
+                            largest = max(largest, (boundary - x_left) * abs(cut["slope"]) + (1 << 15))
+        self.assertGreater(largest, 1 << 24)
+        self.assertLess(largest, 1 << 33)
+
 
 class GrayTest(unittest.TestCase):
 

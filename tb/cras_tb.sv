@@ -1785,14 +1785,15 @@ module cras_tb;
   endtask
 
   // ENABLE CLEAR THROUGH AN AXI RESET
-  // With CTRL.ENABLE clear, the render tiles of case small are taken and wait. The
-  // AXI pin then falls and stays low until every row is out, since the core must
-  // run while the AXI registers are in reset as if ENABLE were set.
-  task automatic enable_through_axi_reset(input int id);
-    int failed_before = failures;
-    int low_edge;
-    string what = "ENABLE clear through an AXI reset";
-    program_tolerance(case_tol[id]);
+  // With CTRL.ENABLE clear, the render tiles of case small are taken and wait.
+  // They are first released by a write of 1 to ENABLE, which times the path
+  // from the release to the first row. They are then fed again, and the AXI pin
+  // falls and stays low until every row is out, since the core must run while
+  // the AXI registers are in reset as if ENABLE were set. The core sees the
+  // reset from axi_clk edge S+2, one edge before the handshake is forced low,
+  // so the first row must come exactly as long after that edge as after the
+  // write.
+  task automatic hold_on_enable(input int id, input string what);
     reg_write(REG_CTRL, 32'h0);
     start_feed(id, 1, 0);
     start_sink(id, 1, READY_ALWAYS);
@@ -1802,20 +1803,43 @@ module cras_tb;
     if (sink_index != 0 || row_valid_seen != 0) begin
       fail($sformatf("%s: a render tile was rendered with CTRL.ENABLE low", what));
     end
+  endtask
+
+  task automatic enable_through_axi_reset(input int id);
+    int failed_before = failures;
+    int low_edge;
+    int release_edge;
+    int reference;
+    string what = "ENABLE clear through an AXI reset";
+    program_tolerance(case_tol[id]);
+
+    // release by a write
+    hold_on_enable(id, what);
+    reg_write(REG_CTRL, 32'h1);
+    release_edge = 2 * write_taken[0] - 1;
+    finish_stream({"R6 ", what, ", released by a write"}, 30000);
+    reference = row_arrival[0] - release_edge;
 
     // rows while the pin is low
+    hold_on_enable(id, what);
     axi_pin_low();
     low_edge = cycle + 1;
+    release_edge = 2 * (axi_first + 2) - 1;
     wait_for({what, ": rows with axi_rst_n low"}, 20000, sink_index, sink_total);
     axi_pin_high();
+    checks = checks + 1;
+    if (row_arrival[0] - release_edge != reference) begin
+      fail($sformatf("R6 %s: first row at edge %0d, %0d cycles after axi_clk edge S+2 at edge %0d, and %0d after a write of ENABLE",
+                     what, row_arrival[0], row_arrival[0] - release_edge, release_edge, reference));
+    end
     axi_after_reset("with ENABLE clear before it");
     expect_reg(REG_FLAT_TOL, FLAT_TOL_RESET, "R6 FLAT_TOL after an AXI reset");
     flat_tol_value = FLAT_TOL_RESET;
 
     finish_stream({"R6 ", what}, 30000);
     directed_verdict(what, failed_before,
-                     $sformatf("%0d render tiles waited 600 cycles on ENABLE, axi_rst_n fell at edge %0d, first row taken at edge %0d and all %0d rows with the pin still low",
-                               case_tiles[id], low_edge, row_arrival[0], sink_total));
+                     $sformatf("%0d render tiles waited 600 cycles on ENABLE, axi_rst_n fell at edge %0d, first row taken at edge %0d, %0d cycles after axi_clk edge S+2 as after a write of ENABLE, and all %0d rows with the pin still low",
+                               case_tiles[id], low_edge, row_arrival[0], reference, sink_total));
   endtask
 
   // FLAT_TOL THROUGH AN AXI RESET
