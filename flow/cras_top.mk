@@ -107,7 +107,8 @@ TOP_BACK_ORFS = $(TOP_ORFS) CRAS_TILE_VIEWS=$(CURDIR)/$(TOP_FINAL_TILE_VIEWS) \
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/pins.inputs FORCE
 	$(call content_stamp, cat $< flow/cras_top/pre_cts.tcl flow/cras_top/post_cts.tcl flow/cras_top/report_timing.tcl \
 	  flow/cras_top/repair_place.tcl flow/scripts/clone_clock_gates.tcl flow/scripts/early_flags.tcl \
-	  flow/cras_top/balance_clocks.tcl \
+	  flow/cras_top/balance_clocks.tcl flow/cras_top/layer_rc_estimate.tcl \
+	  flow/cras_top/clock_trunk.tcl flow/cras_top/tap_delays.tcl \
 	  constraints/cras_top_flow.sdc; \
 	  cat $(TOP_FINAL_TILE_VIEWS)/cras_tile_slow.lib $(TOP_FINAL_TILE_VIEWS)/cras_tile_fast.lib 2> /dev/null; \
 	  $(call top_config_section,PLACEMENT CLOCK TREE))
@@ -118,12 +119,15 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.inputs $(TOP_BUILD)/place.done $(TILE_BU
 	@touch $@
 
 # GLOBAL ROUTE
-# The detailed route starts only from a global route without overflow. The
-# global route's estimate of the stall broadcast reads about 140 to
-# 210 ps below the extracted final (route 1: -73.9 against +63.6 ps, route 3:
-# -146.4 against +67.1 ps), so the setup floor only stops a broken run.
-TOP_GRT_SETUP_FLOOR := -200
-TOP_GRT_HOLD_FLOOR  := -60
+# The detailed route starts only from a global route without overflow and
+# with timing nearly met. With the extraction rules' layer RC
+# (layer_rc_estimate.tcl) the estimate read route 3's stall loop within 5% of
+# extraction and its worst paths within about 22 ps either way (run record
+# Global-route parasitics against extraction). The floors take that error
+# and the repair's 10 ps setup margin. The first run with them read +7.0 ps
+# of setup and -3.5 ps of hold.
+TOP_GRT_SETUP_FLOOR := -30
+TOP_GRT_HOLD_FLOOR  := -10
 
 $(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.inputs FORCE
 	$(call content_stamp, cat $< flow/cras_top/post_grt.tcl; $(call top_config_section,ROUTING))

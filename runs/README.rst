@@ -34,3 +34,4 @@ own clock buffers, and the resizer's design and timing repair.
    "cras_top route 3c (output stage fenced)", "global placement", "", "", "", "", "diverged", "", "", cras_top_route_3.rst
    "cras_top route 3d (cells at the pix_ready pin)", "GDS, sign-off", 6.2, 0.0, -2.9, 0, 0, "", "12,915 / 703 / 3,147", cras_top_route_3.rst
    "cras_top clock tree 4 (port registers moved up the tree)", "clock tree", "", "", "", "", "", "", "", cras_top_clock_4.rst
+   "cras_top clock tree 5 (scripted trunk, taps padded)", "clock tree", "", "", "", "", "", "", "", cras_top_clock_5.rst

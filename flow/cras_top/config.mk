@@ -98,6 +98,14 @@ export CRAS_EARLY_FLAGS = u_bcast.input_empty$$_* u_head.u_subdiv.drain_full$$_*
 # less the tile's insertion delay at slow (balance_clocks.tcl), which the make
 # targets pass as CRAS_TILE_INSERTION_PS from the tile's views.
 export CRAS_TILE_CLOCK_WINDOW = 10
+# The scripted trunk along the spine (clock_trunk.tcl, tap_delays.tcl) is off:
+# see the run record Top clock tree 5.
+export CRAS_CLOCK_TRUNK ?= 0
+export CRAS_TRUNK_SPACING = 100
+export CRAS_TAP_WINDOW = 5
+# Layer RC of the estimates from the tree on: the extraction rules' values
+# where the platform's read the long M2 nets too slow.
+export LAYER_PARASITICS_FILE = $(CRAS_TOP_SCRIPTS)/layer_rc_estimate.tcl
 export SETUP_SLACK_MARGIN = 10
 # Route 3 ended 2.9 ps short of hold at FF on a scan link with 15 ps.
 export HOLD_SLACK_MARGIN = 20

@@ -32,6 +32,9 @@ utl::info FLW 945 [format "post_cts: registers' mean arrival %.1f ps at slow, %.
   [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 utl::info FLW 946 "post_cts: tile clock pins [arrival_range $tile_clock_pins]"
 utl::info FLW 947 "post_cts: SRAM clock pins [arrival_range $sram_clock_pins]"
+if { [info exists ::env(CRAS_CLOCK_TRUNK)] && $::env(CRAS_CLOCK_TRUNK) } {
+  source $::env(CRAS_TOP_SCRIPTS)/tap_delays.tcl
+}
 source $::env(CRAS_TOP_SCRIPTS)/balance_clocks.tcl
 utl::info FLW 946 "post_cts: tile clock pins [arrival_range $tile_clock_pins]"
 foreach pin $sram_clock_pins {

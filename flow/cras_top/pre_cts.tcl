@@ -5,3 +5,10 @@ set_wire_rc -clock -layer M5
 
 # STAGE GATES
 source $::env(SHARED_SCRIPTS)/clone_clock_gates.tcl
+
+# CLOCK TRUNK
+# Off by default. The trunk matched the taps but left the spread inside each
+# local tree (run record Top clock tree 5).
+if { [info exists ::env(CRAS_CLOCK_TRUNK)] && $::env(CRAS_CLOCK_TRUNK) } {
+  source $::env(CRAS_TOP_SCRIPTS)/clock_trunk.tcl
+}

@@ -156,3 +156,21 @@ The proposed values fail the check at 10%. The stall nets' capacitance stays 36%
 - The head-select paths to `pix_data` (22 ps optimistic) and the FIFO's output-bank nets were not analysed.
 - The OpenRCX options that place coupling capacitance on the nodes were not examined.
 - Only route 3's databases were used. Route 1's build folder (`build/cras_top_r1/results`) holds only the synthesis files.
+
+## Global route with the proposed values
+
+The values went into the top's flow as `flow/cras_top/layer_rc_estimate.tcl` (through `LAYER_PARASITICS_FILE`). Two global routes ran from the same placement and configuration (hold margin 20 ps, slew margin 20%), one with the platform's layer RC (scratch build `cras_top_x`) and one with the proposed values (`cras_top_y`), 8 threads each:
+
+```
+platform:  [INFO FLW-0943] 5_1_grt: setup WNS -117.8 ps TNS -584.8 ps at slow, stall loop slack -117.8 ps, hold WNS -3.5 ps TNS -5.8 ps at fast
+proposed:  [INFO FLW-0943] 5_1_grt: setup WNS 7.0 ps TNS 0.0 ps at slow, stall loop slack 62.5 ps, hold WNS -3.5 ps TNS -6.2 ps at fast
+```
+
+| figure at global route | platform | proposed |
+|---|---|---|
+| setup WNS / TNS at SS | -117.8 / -584.8 ps | +7.0 / 0.0 ps |
+| stall loop slack | -117.8 ps | +62.5 ps |
+| hold WNS at FF | -3.5 ps | -3.5 ps |
+| overflow | 0 | 0 |
+
+The make floors became -30 ps for setup and -10 ps for hold. Neither route went on to detailed routing, so the extracted figures of this placement are not known.
