@@ -31,6 +31,13 @@ sdc = ["constraints/cras_top_shift.sdc"]
 # too, with the same budgets, so that no stitched path is left unconstrained.
 # In the functional mode the core chains' ports get 200 ps, since a chain's
 # first link can be a tile across the die whose own scan ports take 500 ps.
+# The stall's two flag flops in the top take their clock beside the nearest
+# stage clock gate, early on purpose, so that the loop starts at the depth of
+# the tree where it ends (flow/scripts/early_flags.tcl).
+[[timing.offset]]
+name = ["u_bcast.input_empty$_SDFF_PN0_", "u_head.u_subdiv.drain_full$_SDFF_PN0_"]
+reason = "flag flops of the stall loop, clocked at the clock gates' depth of the tree on purpose"
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
