@@ -107,16 +107,32 @@ Hand-off views
 --------------
 
 Each level, ``cras_tile`` and ``cras_top``, is handed over as GDS, LEF,
-Liberty, gate netlist, SPEF and SDC. ``make handoff`` gathers them into
-``build/handoff/LEVEL/``:
+Liberty, gate netlists, SPEF and SDC. ``make handoff`` gathers them into
+``build/handoff/LEVEL/`` from the databases that the sign-off runs judged.
+The tile's part is gathered after the tile's sign-off and before the top's,
+and the top's sign-off reads the tile's LEF, Liberty and GDS from it, so the
+tile set that is handed over is the one judged inside the top.
 
-* ``6_final.gds``, ``6_final.v`` and ``6_final.spef``, the layout, netlist
-  and parasitics of the final stage;
-* ``LEVEL.lef``, the abstract, from ``make tile-views`` or ``top-out-views``;
+* ``LEVEL.gds``, the layout. The top's GDS holds the tile's GDS merged in.
+* ``LEVEL.lef``, the abstract.
 * ``LEVEL_slow.lib``, ``LEVEL_typ.lib`` and ``LEVEL_fast.lib``, one timing
-  view a corner, each written in a session of its own by the same targets;
-* ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, the committed constraints by
-  mode.
+  view a corner, each written in a session of its own, with the clock
+  insertion of its corner on the clock pins.
+* ``LEVEL.v``, the gate netlist without taps, fillers and decaps, and
+  ``LEVEL_physical.v``, the netlist with them and their supplies.
+* ``LEVEL_slow.spef``, ``LEVEL_typ.spef`` and ``LEVEL_fast.spef``, from the
+  sign-off run's extraction. The kit has one set of extraction rules, so the
+  three files hold the same parasitics under three corner names.
+* ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, the constraints by mode. They
+  source the sign-off tool's ``sdc.tcl`` for the clock arrival that the port
+  budgets count from, so an integrator needs that file to read them.
+
+``MANIFEST`` lists every file with its size and SHA-256 and names the
+script that wrote it (``scripts/handoff_manifest.py``).
+``scripts/check_handoff.sh`` then reads the top's Liberty by corner in
+OpenSTA and both abstracts in OpenROAD, checks the manifest against the
+files and the order of the insertion delays by corner, and fails on any
+error.
 
 The timing views are written from the flow's constraints without port
 drivers, so that no arc carries a driving cell's delay. The accumulator,
