@@ -63,6 +63,36 @@ A first form of ``tap_delays.tcl`` took the latest tap's mean again after
 each round. Pads that overshot raised it each time, and 50 pads took the
 mean to 1288 ps. The target is now taken once, before any pad.
 
+Where the spread inside a tap comes from
+----------------------------------------
+
+Three more sessions of the same kind traced the clock path of the earliest
+and the latest registers and split the registers by whether a clock gate
+lies on their path.
+
+* The tree builder treats every trunk net as a clock net of its own. It
+  put two ``BUFx8_ASAP7_75t_L`` on each trunk stage (``clkbuf_0_clock_trunk0_net``
+  and the like), which is where most of the added insertion comes from, and
+  its own latency balancing put chains of delay buffers in front of the
+  taps: 16 ``delaybuf`` cells between ``clock_trunk2`` and the column 0 tap,
+  4 more below it. Its delay model and the timer's placement parasitics
+  disagree, so the balancing leaves the spread. The registers under a gate
+  copy spread 1004.6 to 1145.4 ps, those without one 1085.9 to 1136.8 ps.
+  The same split on the builder's own tree reads 670.5 to 886.3 ps and
+  735.4 to 943.8 ps. ``-balance_levels`` changed the spread by 16 ps with
+  the trunk and by 2 ps without it.
+* Skipping the trunk nets with ``set_cts_config -skip_nets`` also skipped
+  the search from ``clk``, so the taps' trees were not built at all (the head
+  tap drove 937 sinks) and the spread was 230 to 1013 ps.
+* Naming the six tap nets and ``axi_clk`` with ``-clk_nets`` built the taps'
+  trees but not those below the gate copies, whose outputs then drove their
+  registers unbuffered: 331 to 995 ps.
+
+A usable form names every tap net and every gate copy's output net to the
+builder, turns its latency balancing off, and pads each gate copy's subtree
+against the tap's ungated registers by the timer's arrivals, as
+``tap_delays.tcl`` does for the taps. That was not run.
+
 The trunk stays in the flow behind ``CRAS_CLOCK_TRUNK``, off by default. The
 next step is the other half of the plan: gate copies at one depth with the
 ungated registers of their tap, and the trunk from the south edge with
