@@ -11,7 +11,9 @@ TILE_CONFIG  := flow/cras_tile/config.mk
 TILE_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) SDF* ICG* *_ASAP7_75t_SL
 
-TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own goals in one recipe depend on each other's files but not in
+# its makefile, so it always runs them one at a time, also under make -j.
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) CRAS_ROOT=$(CURDIR) TILE_RTL="$(TILE_RTL)" \
   RESULTS_DIR=$(CURDIR)/$(TILE_RESULTS) LOG_DIR=$(CURDIR)/$(TILE_BUILD)/logs \
   REPORTS_DIR=$(CURDIR)/$(TILE_BUILD)/reports OBJECTS_DIR=$(CURDIR)/$(TILE_BUILD)/objects \

@@ -20,7 +20,9 @@ TOP_NUM_CORES := 8
 TOP_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own goals in one recipe depend on each other's files but not in
+# its makefile, so it always runs them one at a time, also under make -j.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) CRAS_TILE_VIEWS=$(CURDIR)/$(TOP_TILE_VIEWS) \
   RESULTS_DIR=$(CURDIR)/$(TOP_RESULTS) LOG_DIR=$(CURDIR)/$(TOP_BUILD)/logs \
   REPORTS_DIR=$(CURDIR)/$(TOP_BUILD)/reports OBJECTS_DIR=$(CURDIR)/$(TOP_BUILD)/objects \
