@@ -54,7 +54,9 @@
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
       "+test=workload",
-      "+test=random"
+      "+test=random",
+      "+test=rows",
+      "+test=degenerate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -256,6 +256,13 @@ d5    the drain capture register loads
 d6    ``gray_valid`` and ``gray_data`` load
 ===== ================================================================
 
+The tile takes a reset of any length on ``rst_n``, down to one cycle, although
+at the top it is low for at least 16 cycles, as the pin is. A piece in the
+pipeline when the reset arrives is dropped. ``acc_wen`` can be high for it
+only up to the cycle after the edge that samples ``rst_n`` low, and none of
+its read data stays in the read-data queue, so the next piece on that row adds
+to the word the macro holds.
+
 Where requests meet
 -------------------
 
