@@ -14,7 +14,7 @@ own-checks: $(TILE_BUILD)/signoff.done $(TOP_BUILD)/signoff.done
 	  name=$$1; shift; \
 	  if "$$@" > $(OWN_LOGS)/$$name.log 2>&1; then result=passed; else result=failed; fi; \
 	  echo $$result > $(OWN_LOGS)/$$name.result; \
-	  echo "$$result: $$name"; grep -E '^(FIGURE|FAIL|PASS)' $(OWN_LOGS)/$$name.log | head -20 | sed 's/^/  /'; \
+	  echo "$$result: $$name"; { grep -E '^(FIGURE|FAIL|PASS)' $(OWN_LOGS)/$$name.log || true; } | head -20 | sed 's/^/  /'; \
 	}; \
 	check scan_shift_tile scripts/scan_shift.sh tile; \
 	check scan_shift_top scripts/scan_shift.sh top; \
