@@ -21,7 +21,7 @@ own-checks: $(TILE_BUILD)/signoff.done $(TOP_BUILD)/signoff.done
 	check flat_timing scripts/flat_timing.sh timing; \
 	check clock_skew scripts/flat_timing.sh skew; \
 	check reset_sim scripts/reset_sim.sh rtl netlist; \
-	check slvt_share python3 scripts/slvt_share.py $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb; \
+	check slvt_share openroad -python -no_splash -exit scripts/slvt_share.py $(TOP_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.odb; \
 	check floorplan openroad -python -no_splash -exit scripts/check_floorplan.py \
 	  --tile $(TILE_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb; \
 	failed=$$(grep -lx failed $(OWN_LOGS)/*.result | wc -l); \

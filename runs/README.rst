@@ -35,3 +35,5 @@ own clock buffers, and the resizer's design and timing repair.
    "cras_top route 3d (cells at the pix_ready pin)", "GDS, sign-off", 6.2, 0.0, -2.9, 0, 0, "", "12,915 / 703 / 3,147", cras_top_route_3.rst
    "cras_top clock tree 4 (port registers moved up the tree)", "clock tree", "", "", "", "", "", "", "", cras_top_clock_4.rst
    "cras_top clock tree 5 (scripted trunk, taps padded)", "clock tree", "", "", "", "", "", "", "", cras_top_clock_5.rst
+   "cras_tile route 6 (release run)", "GDS, sign-off", 1.1, 0.0, 15.7, 0, 0, "", "2,947 / 138 / 1,013", release_1.rst
+   "cras_top route 4 (release run)", "GDS, sign-off", 0.7, 0.0, 2.8, 0, 0, "", "16,617 / 685 / 3,093", release_1.rst

@@ -10,57 +10,69 @@ drain, eight hardened copies of `cras_tile` and all 20 SRAM macros. It is
 built for 1.0 GHz on ASAP7 at the SS corner with OpenROAD-flow-scripts and the
 project's own Tcl and Python hooks.
 
-![cras_top after routing](doc/images/cras_top_routed.png)
+![cras_top after routing, release run](doc/images/cras_top_clock.png)
 
-*`cras_top` after detailed routing (run "cras_top route 3"), M1 to M5 with
-the M6 to M9 power mesh hidden: the west head with its four macros, the eight
-tiles in two rows and the sixteen accumulator macros on the spine's centre
-line.*
+*`cras_top` of the release run ("cras_top route 4"), drawn by
+`scripts/top_picture.tcl`: the head, the four tile columns and the east strip
+outlined, the SRAM macros filled by type, and the clock nets of `clk` and
+`axi_clk` over the dimmed signal routing, yellow up to the last buffer level
+and green from there to the registers, SRAMs and tiles.*
 
-**Status: not signed off.** The tile is signed off: its full `signoff` run on
-the ECO database ends SIGNOFF PASS (26 checks passed). The top is routed to
-GDS with the tile as a hardened block and meets setup at SS (+6.2 ps), its
-stall loop (+67.1 ps at the final report), its IR-drop share (1.57% and
-1.81% against 2.5%) and the tile's own sign-off (levels). Its full `signoff`
-run on route 3 ends SIGNOFF OPEN with 26 checks passed, DRC, LVS,
-equivalence, gate-level simulation, coverage and mutants among them, and
-three open. It still misses hold by 2.9 ps on one scan link, the
-slew limit by 12 ps on 19 pins of the FIFO's output banks, the 50 ps port
-skew on six broadcast registers (61 ps) and the clock pin slew at TT on the
-seven pixel port registers (94 ps against 60). Each stands in
-`signoff/pending` with its cause. Clock skew across the hierarchy is also
-over its 100 ps. RTL freeze is declared at commit 39b6c64 (specification, RTL
-freeze), with one change since, in the output FIFO, for a report.
+## Release 1.0
+
+Release 1.0 is the design built by one `make -k -j2 signoff` from a clean
+clone of commit 1070b58 with an empty `build/` (run record Release run). The
+top's sign-off first failed only on two pending rows that the build no longer
+failed, and the own-check recipe stopped after its first check. Commits
+04fd981 and c9b7db0 fixed those two, and the same build then ran the top's
+sign-off, the hand-off set and the own checks again on unchanged databases.
+The `--release` runs are at commit 50fcadc on the same databases. Every
+figure below comes from that build unless its row names another run.
+
+**Status: the tile is signed off, the top is not.** `cras_tile` ends
+SIGNOFF PASS in the build (27 passed) and under `signoff run --release`
+(28 passed). `cras_top` ends SIGNOFF OPEN with one check open, clocks: the
+port skew is 54 ps against 50 on six broadcast registers, and the clock pin
+slew is 94 ps at TT against 60 on the seven pixel port registers. Under
+`--release`, which allows nothing open, it ends SIGNOFF FAIL. Setup and hold
+now meet at every corner (+0.7 ps at SS on the stall loop, +2.8 ps at FF),
+and no pin is over the slew limit. The project's own checks of flat timing
+and clock skew across the hierarchy fail, since the top's clock tree is still
+the tree builder's (clock trees 4 and 5 in `runs/`). Each miss stands in
+`signoff/pending` with its cause. RTL freeze is declared at commit 39b6c64
+(specification, RTL freeze), with one change since, in the output FIFO.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1.0 GHz at SS (0.63 V, 100 C) | setup +1.1 ps at SS (stall input), hold +15.7 ps at FF | cras_tile ECO 1 sign-off, SIGNOFF PASS; 09133b3 |
-| clock, top | 1.0 GHz at SS | setup +6.2 ps at SS; hold -2.9 ps at FF on one scan link; stall loop +67.1 ps at the final report | cras_top route 3 sign-off; 4b64b20 |
-| tile clock pins | within 20 ps of one another | 32.1 ps at the final report (15.9 ps after the tree, 18.3 ps after global route) | cras_top route 3 |
-| function | bit-exact against the reference model | 12 of 12 bench runs pass, with the directed checks of both reviews | top sign-off bench, route 3 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 passed; `--release` SIGNOFF PASS, 28 passed | release run, cras_tile route 6 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, clocks open; `--release` SIGNOFF FAIL | release run, cras_top route 4 |
+| clock, tile | 1.0 GHz at SS (0.63 V, 100 C) | setup +1.1 ps at SS (stall input), hold +15.7 ps at FF | cras_tile route 6 |
+| clock, top | 1.0 GHz at SS | setup +0.7 ps at SS (stall loop, tile 3 to tile 7), hold +2.8 ps at FF | cras_top route 4 |
+| port skew, top | 50 ps | 54 ps on 6 of 671 port registers at SS | cras_top route 4 |
+| clock pin slew, top | 60 ps at TT | 93.5 ps on 7 of 7,983 pins | cras_top route 4 |
+| slew | 320 ps | 293.5 ps worst at SS, none over | cras_top route 4 |
+| function | bit-exact against the reference model | every bench run passes (16 of 16 items at the top) | cras_top route 4 sign-off |
 | piece rate | 100% | 100.0 | tile and top sign-off bench |
 | step rate | 100% | 100.0 | tile and top sign-off bench |
-| tile size | about 24,000 cells | 23,956 cells synthesized (COLUMNS = 6) | cras_tile sign-off |
-| tile utilization | 58% | 57.6% placed; die 109.728 x 56.160 um, core 107.568 x 54.000 um | cras_tile route 5 |
-| top utilization | 52% | 51.9% at the floorplan; core 603.612 x 201.420 um | cras_top route 3 |
-| DRC, LVS, routing | clean | clean at both levels (top DRC on 257 of 1,281 windows, as the sign-off samples them) | cras_tile ECO 1, cras_top route 3 sign-off |
-| coverage | 90% lines and branches | passes at both levels | tile ECO 1 and top route 3 sign-off |
-| mutants | see the locked limits | tile 30 of 30 (control 20 of 20); top 29 of 30 (control 19 of 20), its two survivors shown unreachable or not fixed by the specification | `--only bench,mutants` runs of 09133b3 |
-| tile power | none | 11.06 mW on the sustained workload | cras_tile ECO 1 sign-off |
-| IR drop | 0.5% tile, 2.5% top | tile 0.42%; top 1.57% on VDD, 1.81% on VSS | tile and top sign-off |
-| top power | none | 281 mW on the sustained workload, each tile at its own run's 11.06 mW | cras_top route 3 sign-off |
-| cells, top | about 210,000 placed | 275,993 with the tiles' cells, hold buffers included | `scripts/slvt_share.py` on route 3 |
-| SLVT share | at most 28% | 2.29% of the top's own cells after its ECO; tile 0.8% | top ECO stage, tile ECO 1 |
-| port skew, top | 50 ps | 61 ps on 6 of 671 port registers | cras_top route 3 sign-off |
-| clock pin slew, top | 60 ps at TT | 94 ps on 7 pins | cras_top route 3 sign-off |
-| slew | 320 ps | 332 ps on 19 pins of the FIFO's output banks | cras_top route 3 sign-off |
-| reset simulation | no unknown control output | 28 of 28 groups pass on RTL and synthesized netlists | `scripts/reset_sim.sh rtl netlist` |
-| scan shift | every chain | 8 of 8 tile chains and 17 of 17 top chains (60 to 1,715 flops) on the final netlists | `scripts/scan_shift.sh tile top` |
-| clock skew, hierarchy | 100 ps | 263 ps at SS (the top's own registers 577 to 840 ps; each tile 91 ps); tile clock pins 29 ps | `scripts/flat_timing.sh skew` |
-| flat timing | setup and hold met across the hierarchy | setup -9 ps at SS (10 head-select paths to `pix_data`), hold -3 ps at FF (two scan links); stall +49 ps, broadcast +37 ps | `scripts/flat_timing.sh timing` |
-
+| coverage | 90% lines and branches | 100% and 100% at both levels | tile and top sign-off |
+| mutants | see the locked limits | tile 30 of 30, control 20 of 20; top 29 of 30 (survivor 27, shown unreachable by `scripts/cross_product_bound.py`), control 20 of 20 | tile and top sign-off |
+| tile size | about 24,000 cells | 23,956 cells synthesized (COLUMNS = 6) | cras_tile route 6 |
+| die area | tile at most 6,170 um2, top at most 125,200 um2 | 6,162.3 um2 and 125,075.9 um2 | goals in both sign-off runs |
+| utilization | tile 58%, top 52% | tile 57.6% placed (63.8% routed); top 51.9% at the floorplan (53.7% routed) | release run |
+| DRC, LVS, routing | clean | clean at both levels (top DRC on 257 of 1,281 windows, as the sign-off samples them) | release run sign-off |
+| IR drop | 0.5% tile, 2.5% top | tile 0.42%; top 1.32% on VDD, 1.52% on VSS (an estimate, the SRAMs have typical views only) | release run sign-off |
+| power | none | tile 11.06 mW; top 281.5 mW on the sustained workload, each tile at its own run's figure (an estimate, as above) | release run sign-off |
+| cells | about 210,000 placed | 219,471 at all levels in the sign-off count; 40,178 synthesized in the top's own logic | cras_top route 4 |
+| buffers, top | none | 16,617 hold, 685 clock, 3,093 repair (`scripts/buffer_counts.py`) | cras_top route 4 |
+| SLVT share | at most 28% | 1.10% over both levels; tile 0.80%, the top's own cells 2.20% | `scripts/slvt_share.py` on the release databases, run by hand after the own-check recipe called it wrongly |
+| flat timing | setup at SS and hold at FF met across the hierarchy | setup -25 ps at SS on the stall loop (tile 3's hazard to tile 7's gate enable, -105 ps of skew), hold +16 ps; FF setup +112 ps, hold +2 ps; broadcast +40 ps | `scripts/flat_timing.sh timing` (make own-checks) |
+| clock skew, hierarchy | 100 ps at SS and FF; tile clock pins within 20 ps | 246.8 ps at SS, 187.7 ps at FF; tile clock pins 31.5 ps | `scripts/flat_timing.sh skew` (make own-checks) |
+| reset simulation | no unknown control output | passes on RTL and synthesized netlists | `scripts/reset_sim.sh rtl netlist` (make own-checks) |
+| scan shift | every chain | 8 of 8 tile chains and 17 of 17 top chains on the final netlists | `scripts/scan_shift.sh tile top` (make own-checks) |
+| floorplan and scan targets | as planned | passes | `scripts/check_floorplan.py` (make own-checks) |
+| hand-off set | passes read-back | 24 files, `handoff check: 0 failed` | `make handoff` in the release run |
 The run records are in `runs/`. What is open stands in `signoff/pending`.
 
 ## Tools
