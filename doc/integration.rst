@@ -13,8 +13,10 @@ Each tile owns ``COLUMNS`` = 6 pixel columns, so a render tile is
 geometry of a group of beam rows into render tiles of that size, and send the
 segments of each render tile relative to its own origin.
 
-The block is not signed off. Top route 3 ends SIGNOFF OPEN, and what is open
-is listed under Open items. Figures below name the run that produced them.
+The block is not signed off. In the release run the tile ends SIGNOFF PASS
+and the top SIGNOFF OPEN, and what is open is listed under Open items. The
+hand-off set is that run's (top route 4, tile route 6). Figures below name
+the run that produced them; those of route 3 were not measured again.
 
 Clocks
 ------
@@ -56,7 +58,8 @@ and 12.9 ps at FF. The tile's figures are from its timing views of tile ECO 1
 9f195de). The timing views of both levels carry these delays. The
 specification plans a new clock tree for the top, with the clock pins moved
 to the middle of the south edge, which will change the insertion to about
-411 ps at SS and the pin map. The views handed over now are those of route 3.
+411 ps at SS and the pin map. The views handed over now are those of the
+release run.
 
 Both clocks are created at time zero at their pins, so the block's
 constraints assume no skew between the rising edges of ``clk`` and
@@ -236,16 +239,12 @@ handed over.
 ================= ==========================================================================
 item              miss
 ================= ==========================================================================
-top slack         hold -2.9 ps at FF on one scan link (top route 3 sign-off), setup met at
-                  SS (+6.2 ps)
-top electrical    19 pins over the 320 ps slew limit, up to 332 ps, on nets of the output
-                  FIFO's banks (top route 3 sign-off)
-top clocks        port skew 61 ps against 50 on 6 of 671 port registers, and clock pin slew
-                  94 ps at TT against 60 on 7 pins (top route 3 sign-off)
-flat timing       -9 ps setup at SS on 10 head-select paths to ``pix_data`` and -3 ps hold
-                  at FF on two scan links (tile ECO 1 with top route 3)
-clock skew        257.2 ps at SS and 199.1 ps at FF across the hierarchy against 100 ps, tile
-                  clock pins 30.6 ps apart against 20 (clock skew check, commit 9f195de)
+top clocks        port skew 54 ps against 50 on 6 of 671 port registers, and clock pin slew
+                  94 ps at TT against 60 on 7 pins (top route 4, release run)
+flat timing       -25 ps setup at SS on the stall loop, tile 3's hazard to tile 7's gate
+                  enable; hold and FF met (top route 4 with tile route 6)
+clock skew        246.8 ps at SS and 187.7 ps at FF across the hierarchy against 100 ps, tile
+                  clock pins 31.5 ps apart against 20 (release run)
 ================= ==========================================================================
 
 The hold and setup figures at the SRAM pins in these runs rest on the macros'
