@@ -6,17 +6,24 @@ set tile_limit 20e-12
 
 # OFFSETS
 # Groups that may be early on purpose, as the specification states them
-# (Timing budgets): the stall's flag flops take their clock beside the nearest
-# stage clock gate, about 100 ps before the registers' mean arrival. It states
-# no offset for the SRAM clock pins, so they are held to the mean.
-set offsets {
-  hazard       */u_drain.hazard$_*              100e-12
-  drain_full   u_head.u_subdiv.drain_full$_*    100e-12
-  input_empty  u_bcast.input_empty$_*           100e-12
+# (Timing budgets, Early groups): the stall's flag flops take their clock
+# beside the nearest stage clock gate, whose depth scales with the corner, so
+# the offset is stated at each corner: 77.2 ps before the registers' mean at
+# SS and 44.4 ps at FF. It states no offset for the SRAM clock pins, so they
+# are held to the mean. A corner without a stated offset fails.
+set flag_offsets {SS 77.2e-12 FF 44.4e-12}
+set failures {}
+if {![dict exists $flag_offsets $corner]} {
+  puts "FAIL clock skew $corner: the specification states no flag flop offset at this corner"
+  exit 1
 }
+set flag_offset [dict get $flag_offsets $corner]
+set offsets [list \
+  hazard       {*/u_drain.hazard$_*}              $flag_offset \
+  drain_full   {u_head.u_subdiv.drain_full$_*}    $flag_offset \
+  input_empty  {u_bcast.input_empty$_*}           $flag_offset]
 
 set name [string tolower $corner]
-set failures {}
 
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]

@@ -38,9 +38,10 @@ input_ns = [0.0, 0.67]              # leaves 0.30 ns to the gate enables
 name = ["hazard"]
 output_ns = [0.0, 0.82]             # clock-to-output, then 0.08 ns to the pin
 
-# The hazard flag flop takes its clock beside its nearest clock gate, about
-# 100 ps before the registers' mean, so that the stall loop starts at the
-# depth of the tree where it ends (flow/scripts/early_flags.tcl).
+# The hazard flag flop takes its clock beside its nearest clock gate, so that
+# the stall loop starts at the depth of the tree where it ends
+# (flow/scripts/early_flags.tcl). The specification states that depth at each
+# corner: 77.2 ps before the registers' mean at SS and 44.4 ps at FF.
 [[timing.offset]]
 name = ["u_drain.hazard$_SDFF_PN0_"]
 reason = "flag flop of the stall loop, clocked at the clock gates' depth of the tree on purpose"

@@ -81,3 +81,23 @@ Both were run at SS only (`FLAT_CORNERS=SS`). The netlist reader that counts the
 ## Not covered
 
 The top's `6_final.odb` is not read, because every figure comes from the netlists and parasitics. The entry point still defaults to the sign-off run's SPEFs (`build/*/signoff/parasitics/CORNER.spef`). This run pointed it at `results/6_final.spef` through `FLAT_TOP_SPEF` and `FLAT_TILE_SPEF`. The toml's `[[timing.offset]]` names only the tile's hazard flop. The offsets of the top's two flag flops rest on the specification alone.
+
+## Per-corner flag offsets
+
+The specification (Timing budgets, Early groups) states the flag flops' offset at each corner: 77.2 ps before the registers' mean at SS and 44.4 ps at FF. `scripts/clock_skew.tcl` now takes those figures in place of a single 100 ps, and stops at a corner for which none is stated. Run on the release run's netlists and sign-off SPEFs (`/var/cache` build of commit 1070b58, `scripts/flat_timing.sh skew`), with the changed script:
+
+```
+FIGURE skew_hierarchy_ss_ps 246.8
+FIGURE skew_tile_clock_pin_spread_ss_ps 31.5
+FAIL clock skew SS: skew 246.8 ps over 100.0 ps; tile clock pins spread 31.5 ps over 20.0 ps
+FIGURE skew_hierarchy_ff_ps 187.7
+FIGURE skew_tile_clock_pin_spread_ff_ps 37.3
+FAIL clock skew FF: skew 187.7 ps over 100.0 ps; tile clock pins spread 37.3 ps over 20.0 ps
+```
+
+The figures equal the release run's, since the worst pins are plain registers, not flag flops. The same inputs at a corner without a stated offset (`FLAT_CORNERS=TT`) fail before any measurement:
+
+```
+FAIL clock skew TT: the specification states no flag flop offset at this corner
+flat skew: 1 of 1 corners failed
+```
