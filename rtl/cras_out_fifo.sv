@@ -32,6 +32,12 @@ module cras_out_fifo
   logic [1:0][PIX_BITS-1:0]            bank_row;
   logic [1:0]                          bank_full;
   logic                                head;        // bank at the pixel port
+  // Copies of head that select the pixel data, one for each tile's group of
+  // GRAY_BITS bits: the single select fanned out to all PIX_BITS bits through
+  // five buffer stages and missed the port budget by 33 ps once its clock was
+  // at the mean (top release run, pix_data[111] at SS). Kept apart from head
+  // and from each other in synthesis.
+  (* keep *) logic [TILES-1:0]         head_select;
   logic                                load_bank;
   logic                                load;
   logic                                taken;
@@ -101,9 +107,10 @@ module cras_out_fifo
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_full <= '0;
-      head      <= 1'b0;
-      row_pop   <= 1'b0;
+      bank_full   <= '0;
+      head        <= 1'b0;
+      head_select <= '0;
+      row_pop     <= 1'b0;
     end else begin
       if (load) begin
         bank_full[load_bank] <= 1'b1;
@@ -111,6 +118,7 @@ module cras_out_fifo
       if (taken) begin
         bank_full[head] <= 1'b0;
         head            <= ~head;
+        head_select     <= ~head_select;
       end
       row_pop <= taken;
     end
@@ -128,6 +136,9 @@ module cras_out_fifo
   end
 
   assign pix_valid = bank_full[head] & ~test_mode;
-  assign pix_data  = bank_row[head];
+  for (genvar g = 0; g < TILES; g++) begin : g_pix_group
+    assign pix_data[g*GRAY_BITS +: GRAY_BITS] =
+      head_select[g] ? bank_row[1][g*GRAY_BITS +: GRAY_BITS] : bank_row[0][g*GRAY_BITS +: GRAY_BITS];
+  end
 
 endmodule
