@@ -608,6 +608,17 @@ Structure of the top's tree
   cells alone. Top clock tree 4 moved late port registers up the builder's
   tree and made the latest one later (879.5 to 901.6 ps), so port registers
   are placed by the structure above and not moved afterwards.
+* Until the trunk is built (it stays off, run record Top clock tree 5), the
+  builder's tree stands, and ``balance_clocks.tcl`` holds the port registers
+  on ``clk`` within 25 ps of the registers' mean at SS with placement
+  parasitics, compared by midpoints as the port budgets are: an early group
+  gets a clock buffer of its own; a late register that is not behind a gate
+  joins the nearest ungated clock net within 100 um whose driver's output
+  arrives up to 25 ps before the mean, as one more load; a late gated one
+  moves one level up inside its gate's own tree, or its gate moves one level
+  up if the net above stays under eight loads and the gate's enable keeps
+  40 ps of slack. Lifting every late gate overloaded the delay buffers' nets
+  (run record Top clock tree 6), so only port registers move.
 
 Clock pins
 ~~~~~~~~~~
@@ -793,9 +804,8 @@ in context serve both levels. A single 100 ps offset fails at FF. The flat
 check read the hazard flops 26 to 59 ps before the mean at FF, which is 41 to
 74 ps late against the mean less 100 ps, and the top's two flags 101 and
 98 ps early at SS on the builder's tree. The clock skew check
-(``scripts/clock_skew.tcl``) still holds all three groups to 100 ps at both
-corners, and so does the comment at the tile sign-off's offset entry, so both
-are open until they take these figures.
+(``scripts/clock_skew.tcl``) holds all three groups to these figures, 77.2 ps
+at SS and 44.4 ps at FF, and fails at a corner for which none is stated.
 
 The SRAM clock pins are held to the registers' mean. The macros' typical view
 gives 218 ps from clock to read data and 50 ps of setup and of hold at every
@@ -909,10 +919,11 @@ A port's budget counts from the registers' mean late arrival, while the port
 register is timed with its own early arrival, so the two 5% derates take
 about 10% of the insertion from each port path. That was about 70 ps on the
 route 3 tree (690 ps at SS) and will be about 40 ps on the planned one
-(Clock tree). The four
-flops behind ``pix_ready`` (the head select and the full flags of the FIFO's
-output banks, and the credit flop) are therefore held within 10 ps of the
-mean, and their cells are placed at the pin.
+(Clock tree). The flops behind ``pix_ready`` (the head select and its
+eight copies that select the pixel data, the full flags of the FIFO's output
+banks, and the credit flop) are therefore held within 10 ps after the mean at
+the slow corner, an early one by a clock buffer of its own, and their cells
+are placed at the pin.
 
 Stall loop
 ~~~~~~~~~~
@@ -985,3 +996,12 @@ Changes since the freeze:
   ``pix_ready``, which fanned out to the enables of every output flop, and
   a form that only moved the select in front of that fan-out still missed by
   54 ps after the clock tree. The handshake at the ports is unchanged.
+* ``cras_out_fifo`` selects the pixel data with eight copies of the head
+  select, one for each tile's 24 bits, kept apart in synthesis. In the
+  release run (top route 4) the single select drove all 192 ``pix_data``
+  multiplexers through five buffer stages, 147 ps of the 357 ps from its
+  clock to ``pix_data[111]`` at SS, and the port met by 17.8 ps only because
+  the select's clock arrived 51 ps before the registers' mean, which broke
+  the port-register skew and, on the net it hung from, the clock-pin slew.
+  With its clock at the mean the port would have missed by about 33 ps. The
+  handshake and the data at the ports are unchanged.

@@ -90,60 +90,208 @@ sta::worst_slack_cmd max
 utl::info FLW 949 [format "balance_clocks: %d buffers on axi_clk, its registers' mean arrival %.1f ps against %.1f ps for clk at slow" \
   $chain [mean_clock_arrival axi_clk slow] $axi_target]
 
-# PIXEL PORT REGISTERS
-# The four flops behind pix_ready capture a port whose budget counts from the
-# registers' mean arrival, and the head select among them also launches every
-# pix_data bit, so they are held within the window around the mean at the
-# slow corner. A late one takes its clock one level up the tree, from the net
-# in front of its leaf buffer, and an early one gets a clock buffer of its own.
-set ready_pins {}
-set ready_paths [find_timing_paths -from [get_ports pix_ready] -path_delay max -scenes slow \
-  -group_path_count 10000 -endpoint_path_count 1]
-foreach path $ready_paths {
-  set pin [get_property $path endpoint]
-  set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
-  if { $clock_pin ne "" } {
-    lappend ready_pins $clock_pin
+# MIDPOINT ARRIVALS
+# Port budgets and the port-register skew count from the registers' mean
+# arrival, each register's arrival taken midway between its early and late
+# latency (the sign-off's SDC helper). The passes below compare a register's
+# midpoint at the slow corner with that mean; a late arrival alone reads about
+# 5% of the insertion (35 ps) later than the midpoint.
+proc mid_arrival { pin } {
+  sta::worst_slack_cmd max
+  set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+  return [sta::time_sta_ui [dict get $corners slow]]
+}
+
+# The first clock gate or other non-buffer cell up the tree from a net.
+proc tree_source { net } {
+  set driver [net_driver $net]
+  while { $driver ne "" && [string match BUF* [[$driver getMaster] getName]] } {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return $driver
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# PORT REGISTERS
+# Port budgets count from the registers' mean arrival, and the sign-off holds
+# every register on a port path within 50 ps of it. Besides the pixel and
+# segment ports these are the heads and tails of the 17 scan chains, which
+# the stitch picks by location anywhere in the tree: the release run's two
+# misses (u_bcast's bc_ya[6] and bc_yb[1], 50 and 54 ps late at SS) were chain
+# ends behind a clock gate. Here each port register is compared, by its
+# midpoint at the slow corner, with the mean and CRAS_PORT_WINDOW:
+# - an early one gets a clock buffer of its own on the net it hangs from;
+# - a late one behind a clock gate takes that gate's clock one level up the
+#   tree, from the net in front of the gate's leaf buffer, if that net keeps
+#   at most CRAS_GATE_UPPER_LOADS loads and the gate's enable keeps
+#   CRAS_GATE_ENABLE_MARGIN of setup slack. Moving every late gate, 133 of
+#   them, overloaded the delay buffers' nets (17 and 26 loads) and put the
+#   divider's registers 190 ps late at global route (run record Top clock
+#   tree 6);
+# - a late one that is not behind a gate is reported.
+# The pixel ports' flops, which capture pix_ready or launch pix_data, are
+# among them. Until the release run a late one of those was hung one level up
+# the tree; compared by its late arrival against the mean of midpoints, that
+# left them 51 ps early at sign-off, with 94 ps of clock slew at TT.
+set port_window $::env(CRAS_PORT_WINDOW)
+set gate_margin $::env(CRAS_GATE_ENABLE_MARGIN)
+set upper_limit $::env(CRAS_GATE_UPPER_LOADS)
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  if { [get_full_name $port] ni {clk axi_clk rst_n axi_rst_n} } {
+    lappend data_inputs $port
   }
 }
-set ready_pins [lsort -unique $ready_pins]
-if { [llength $ready_pins] == 0 } {
-  error "balance_clocks: no register captures pix_ready"
+set port_pins {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -scenes slow \
+  -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if { ![$pin is_top_level_port] } {
+    lappend port_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+  }
 }
-set ready_added 0
-set ready_raised 0
+foreach path [find_timing_paths -to [get_ports -filter "direction == output"] -path_delay max -scenes slow \
+  -group_path_count 100000 -endpoint_path_count 100000] {
+  set pin [get_property $path startpoint]
+  if { ![$pin is_top_level_port] } {
+    lappend port_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+  }
+}
+# Registers on clk only; axi_clk's are balanced as a whole above.
+set clk_port_pins {}
+foreach pin [lsort -unique $port_pins] {
+  if { $pin eq "" } {
+    continue
+  }
+  if { [dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] } {
+    lappend clk_port_pins $pin
+  }
+}
+if { [llength $clk_port_pins] == 0 } {
+  error "balance_clocks: no port register on clk"
+}
+# Nets of the ungated tree: nets driven by a clock buffer with no clock gate
+# above it, on clk. A late port register that is not behind a gate moves to
+# the nearest of them within 100 um whose driver's output arrives up to the
+# window before the mean, and joins it as one more load. Around the drain's
+# east_data registers only such nets in front of gates qualified (run record
+# Top clock tree 6).
+proc ungated_nets { } {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set source [tree_source $net]
+    if { $source ne "" && [[$source getMaster] findMTerm GCLK] ne "NULL" } {
+      continue
+    }
+    set output [sta::find_pin "[$inst getName]/Y"]
+    sta::worst_slack_cmd max
+    if { ![dict exists [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise] clk] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend nets [list $net [mid_arrival $output] $x $y [llength [$net getITerms]]]
+  }
+  return $nets
+}
+
+set port_buffers 0
+set port_gates 0
+set port_moved 0
+set port_raised 0
+set port_held {}
+set leaves {}
 for { set round 0 } { $round < 4 } { incr round } {
-  set ready_target [mean_clock_arrival clk slow]
+  set port_mean [mean_clock_arrival clk slow]
   set early [dict create]
-  set late {}
-  foreach pin $ready_pins {
-    set arrival [late_arrival $pin]
+  set gates [dict create]
+  set moves {}
+  set raises {}
+  set port_held {}
+  foreach pin $clk_port_pins {
+    set arrival [mid_arrival $pin]
     set iterm [sta::sta_to_db_pin $pin]
-    if { $arrival < $ready_target - $window } {
+    set excess [expr { $arrival - $port_mean }]
+    if { $excess < -$port_window } {
       dict lappend early [[$iterm getNet] getName] $iterm
-    } elseif { $arrival > $ready_target + $window } {
-      lappend late $iterm
+      continue
+    }
+    if { $excess <= $port_window } {
+      continue
+    }
+    set source [tree_source [$iterm getNet]]
+    if { $source eq "" || [[$source getMaster] findMTerm GCLK] eq "NULL" } {
+      # Not behind a gate: the nearest ungated leaf net near the mean.
+      if { [llength $leaves] == 0 } {
+        set leaves [ungated_nets]
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      set best_distance 100000
+      foreach leaf $leaves {
+        lassign $leaf net arrival leaf_x leaf_y loads
+        if { $arrival < $port_mean - $port_window || $arrival > $port_mean || $loads > 24 || $net eq [$iterm getNet] } {
+          continue
+        }
+        set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+        if { $distance < $best_distance } {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      if { $best eq "" } {
+        lappend port_held [format "%s %+.1f ps (no ungated clock net within 100 um)" [get_full_name $pin] $excess]
+      } else {
+        lappend moves [list $iterm $best]
+      }
+      continue
+    }
+    # Behind a gate: one level up inside the gate's own tree if the leaf's
+    # input net is still below the gate and light; else the gate itself.
+    set leaf [net_driver [$iterm getNet]]
+    if { $leaf ne "" && [string match BUF* [[$leaf getMaster] getName]] } {
+      set upper_net [[$leaf findITerm A] getNet]
+      set upper_driver [net_driver $upper_net]
+      if { $upper_driver ne "" && [llength [$upper_net getITerms]] < $upper_limit \
+        && ([string match BUF* [[$upper_driver getMaster] getName]] || $upper_driver eq $source) } {
+        lappend raises [list $iterm $upper_net]
+        continue
+      }
+    }
+    set gate_leaf [net_driver [[$source findITerm CLK] getNet]]
+    if { $gate_leaf eq "" || ![string match BUF* [[$gate_leaf getMaster] getName]] } {
+      lappend port_held [format "%s %+.1f ps (gate not on a buffer)" [get_full_name $pin] $excess]
+      continue
+    }
+    set upper_net [[$gate_leaf findITerm A] getNet]
+    set enable [sta::find_pin "[$source getName]/ENA"]
+    set gain [expr { [mid_arrival [sta::find_pin "[$source getName]/CLK"]] - [mid_arrival [sta::find_pin "[$gate_leaf getName]/A"]] }]
+    if { [llength [$upper_net getITerms]] >= $upper_limit } {
+      lappend port_held [format "%s %+.1f ps (net above its gate has %d loads)" [get_full_name $pin] $excess \
+        [expr { [llength [$upper_net getITerms]] - 1 }]]
+    } elseif { [get_property $enable slack_max] - $gain < $gate_margin } {
+      lappend port_held [format "%s %+.1f ps (gate enable slack)" [get_full_name $pin] $excess]
+    } else {
+      dict set gates [$source getName] $source
     }
   }
   set changed 0
-  foreach iterm $late {
-    set driver ""
-    foreach candidate [[$iterm getNet] getITerms] {
-      if { [$candidate isOutputSignal] } {
-        set driver [$candidate getInst]
-      }
-    }
-    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
-      continue
-    }
-    set upper [[$driver findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $upper
-    incr ready_raised
-    incr changed
-  }
   dict for {net_name iterms} $early {
-    set name "pixel_port_clock_delay$ready_added"
+    set name "port_clock_delay$port_buffers"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set out [odb::dbNet_create $block "${name}_net"]
     $out setSigType CLOCK
@@ -160,7 +308,30 @@ for { set round 0 } { $round < 4 } { incr round } {
     }
     $buffer setLocation [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]
     $buffer setPlacementStatus PLACED
-    incr ready_added
+    incr port_buffers
+    incr changed
+  }
+  foreach move [concat $moves $raises] {
+    lassign $move iterm net
+    $iterm disconnect
+    $iterm connect $net
+    incr changed
+  }
+  incr port_moved [llength $moves]
+  incr port_raised [llength $raises]
+  dict for {gate_name gate_inst} $gates {
+    set clock_iterm [$gate_inst findITerm CLK]
+    set leaf_net [$clock_iterm getNet]
+    set leaf [net_driver $leaf_net]
+    set upper_net [[$leaf findITerm A] getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $upper_net
+    if { [llength [$leaf_net getITerms]] == 1 } {
+      [$leaf findITerm A] disconnect
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+    }
+    incr port_gates
     incr changed
   }
   if { $changed == 0 } {
@@ -168,7 +339,10 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
   estimate_parasitics -placement
 }
-set ready_arrivals [lmap pin $ready_pins { late_arrival $pin }]
-utl::info FLW 950 [format "balance_clocks: %d pixel port registers raised one level and %d clock buffers added, at %.1f to %.1f ps against a mean of %.1f ps at slow" \
-  $ready_raised $ready_added [tcl::mathfunc::min {*}$ready_arrivals] [tcl::mathfunc::max {*}$ready_arrivals] \
+set port_arrivals [lmap pin $clk_port_pins { mid_arrival $pin }]
+utl::info FLW 950 [format "balance_clocks: %d port registers on clk, %d clock buffers added, %d moved to an ungated leaf, %d raised inside their gate's tree, %d clock gates lifted, midpoints %.1f to %.1f ps against a mean of %.1f ps at slow" \
+  [llength $clk_port_pins] $port_buffers $port_moved $port_raised $port_gates [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] \
   [mean_clock_arrival clk slow]]
+foreach line $port_held {
+  utl::info FLW 951 "balance_clocks: late port register left: $line"
+}

@@ -98,6 +98,15 @@ export CRAS_EARLY_FLAGS = u_bcast.input_empty$$_* u_head.u_subdiv.drain_full$$_*
 # less the tile's insertion delay at slow (balance_clocks.tcl), which the make
 # targets pass as CRAS_TILE_INSERTION_PS from the tile's views.
 export CRAS_TILE_CLOCK_WINDOW = 10
+# Port registers are held within this window of the registers' mean
+# arrival at the slow corner with placement parasitics, where the release
+# run's tree read its port registers about 20 ps later than sign-off did; a
+# late one behind a clock gate lifts the gate one level if the net it joins
+# keeps fewer loads than the limit and the gate's enable keeps the margin
+# (balance_clocks.tcl, PORT REGISTERS).
+export CRAS_PORT_WINDOW = 25
+export CRAS_GATE_UPPER_LOADS = 8
+export CRAS_GATE_ENABLE_MARGIN = 40
 # The scripted trunk along the spine (clock_trunk.tcl, tap_delays.tcl) is off:
 # see the run record Top clock tree 5.
 export CRAS_CLOCK_TRUNK ?= 0

@@ -28,6 +28,33 @@ foreach inst $ready_cells {
 }
 utl::info FLW 951 "repair_place: [llength $ready_cells] cells behind pix_ready moved to its pin"
 
+# The head select's copies each select one tile's group of pix_data bits, so
+# each goes beside the middle of its group's pins instead; at the pix_ready
+# pin the farthest copy drove its multiplexers through five buffers and
+# missed the port by 22 ps at global route (run record Top clock tree 6).
+set group_bits 24
+set copies 0
+foreach inst $ready_cells {
+  if { ![regexp {head_select\\?\[(\d+)\\?\]} [$inst getName] -> group] } {
+    continue
+  }
+  set ys {}
+  for { set bit [expr { $group * $group_bits }] } { $bit < ($group + 1) * $group_bits } { incr bit } {
+    set bterm [$block findBTerm "pix_data\[$bit\]"]
+    if { $bterm eq "NULL" } {
+      error "repair_place: no port pix_data\[$bit\] for [$inst getName]"
+    }
+    lappend ys [[lindex [$bterm getBPins] 0] getBBox]
+  }
+  set ys [lmap box $ys { expr { ([$box yMin] + [$box yMax]) / 2 } }]
+  $inst setLocation $ready_x [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  incr copies
+}
+if { $copies != 8 } {
+  error "repair_place: $copies head select copies among the cells behind pix_ready, expected 8"
+}
+utl::info FLW 952 "repair_place: $copies head select copies moved beside their pix_data pins"
+
 # Setup repair on placement parasitics at both corners, so that the placed
 # slack shows what the floorplan and the RTL leave, the stall loop above all.
 # The detailed placer that follows legalizes what the repair adds.
