@@ -921,9 +921,15 @@ about 10% of the insertion from each port path. That was about 70 ps on the
 route 3 tree (690 ps at SS) and will be about 40 ps on the planned one
 (Clock tree). The flops behind ``pix_ready`` (the head select and its
 eight copies that select the pixel data, the full flags of the FIFO's output
-banks, and the credit flop) are therefore held within 10 ps after the mean at
-the slow corner, an early one by a clock buffer of its own, and their cells
-are placed at the pin.
+banks, and the credit flop) are therefore held within 25 ps of the mean at
+the slow corner, as every port register is, and their cells are placed at
+the pin, except the eight copies, each beside the middle of its 24
+``pix_data`` pins. The minimum input delay of ``pix_ready`` is 0 ps from the
+mean, so its paths to flops at the mean need hold delay of their own. The
+tree stage's hold repair gives it on placement parasitics, but the global
+route read those paths 20 to 30 ps worse (run record Top clock tree 6), and
+the flow's estimate leaves them a window of about 27 ps between hold at FF
+and setup at SS.
 
 Stall loop
 ~~~~~~~~~~

@@ -95,5 +95,82 @@ B. Port registers only, early ones buffered, late gates lifted::
    the builder fed over 260 um from ``clkbuf_4_13__f_clk_regs`` through two
    buffers that the design repair added (``max_length9807``, ``wire9806``).
 
-C. As B, with late ungated registers moved to a nearby ungated leaf and late
-   gated ones raised inside their gate's tree (the committed form).
+C. As B, with late ungated registers moved to a nearby ungated clock net and
+   late gated ones raised inside their gate's tree (``build/top_b``, same
+   placement as A and B)::
+
+       [INFO FLW-0950] balance_clocks: 679 port registers on clk, 30 clock buffers added, 2 moved to an ungated leaf, 1 raised inside their gate's tree, 0 clock gates lifted, midpoints 736.9 to 772.2 ps against a mean of 761.8 ps at slow
+
+   A first form of the search looked only at leaf nets with registers within
+   60 um, and found none for ``east_data[33]`` and ``[47]``: around them only
+   gated leaves and ungated nets in front of gates (``delaybuf_69_clk``, its
+   output at 752.9 ps, 39 um away). The committed search takes any ungated
+   clock net within 100 um whose driver's output arrives up to 25 ps before
+   the mean.
+
+   Its global route held a hold miss on ``pix_ready`` that the repair did not
+   clear (-4.0 ps at FF on ``head_select[7]/D``), and setup read -22.1 ps on
+   ``pix_data[191]`` from ``head_select[7]``: all eight copies stood at the
+   ``pix_ready`` pin (``repair_place.tcl`` moves every cell that the port
+   reaches), and the farthest drove its multiplexers through five buffers
+   again.
+
+D. As C, with each head select copy placed beside the middle of its 24
+   ``pix_data`` pins (``build/top_c``, placed afresh). This is the form of
+   commit c9e407a, which the clean run builds::
+
+       [INFO FLW-0952] repair_place: 8 head select copies moved beside their pix_data pins
+       [INFO FLW-0950] balance_clocks: 679 port registers on clk, 56 clock buffers added, 2 moved to an ungated leaf, 1 raised inside their gate's tree, 0 clock gates lifted, midpoints 740.0 to 786.0 ps against a mean of 763.5 ps at slow
+       [INFO FLW-0943] 4_cts: setup WNS -24.1 ps TNS -112.6 ps at slow, stall loop slack -24.1 ps, hold WNS -12.5 ps TNS -77.3 ps at fast
+       [INFO FLW-0943] 5_1_grt: setup WNS -7.9 ps TNS -25.7 ps at slow, stall loop slack 53.9 ps, hold WNS -9.6 ps TNS -18.8 ps at fast
+
+   Setup at global route is a path inside the splitter's divider
+   (``ry[0][239]`` at 937 ps to ``ry[0][269]``), the builder's skew between
+   two gate copies. The port registers, read on the global-route database
+   with placement parasitics and the ``func`` SDC, lie within -31.6 and
+   +22.6 ps of the mean at SS and -14.6 and +29.3 ps at FF; the pixel
+   registers within -20.4 and +0.5 ps at SS.
+
+   Hold on ``pix_ready`` is the cost of the fix. Its budget counts from the
+   mean with a minimum input delay of 0 ps, and the pixel registers are no
+   longer 51 ps early, so the paths from the pin need their own delay: the
+   tree stage's second hold pass (with setup violations allowed) cleared
+   them, but the global route read -9.6 ps on ``head_select[5]/D`` and its
+   repair, which inserts no buffer that breaks setup, left it. Setup on the
+   same paths has 60 to 82 ps at SS (placement parasitics), so the room is
+   there. The floor at global route is -10 ps.
+
+E. A hold pass for ``pix_ready`` in the tree stage, tried after the clean
+   run had started and not committed: after the flow's hold repair, each
+   flop behind ``pix_ready`` whose hold slack at FF was under 35 ps got a
+   ``BUFx2_ASAP7_75t_R`` in front of its D pin while its setup slack at SS
+   kept 35 ps (the flow's 10 ps margin and the buffer). A first form that
+   read path objects after each edit crashed OpenROAD (signal 11); the form
+   that reads the pins' slacks before each round's edits ran::
+
+       [INFO FLW-0953] post_cts: 6 hold buffers behind pix_ready, its flops' worst hold -6.9 ps and worst setup 20.2 ps
+       [INFO FLW-0943] 4_cts: setup WNS -24.1 ps TNS -112.6 ps at slow, stall loop slack -24.1 ps, hold WNS -6.7 ps TNS -19.2 ps at fast
+       [INFO FLW-0943] 5_1_grt: setup WNS -7.9 ps TNS -25.7 ps at slow, stall loop slack 53.9 ps, hold WNS -9.6 ps TNS -28.4 ps at fast
+
+   In the flow's estimate the window of these flops is only about 27 ps
+   (hold -6.9 ps at FF against setup +20.2 ps at SS), and the global route
+   read the same -9.6 ps on ``head_select[6]``, so the pass gained nothing
+   there and was dropped. The window, not the repair, is what limits them:
+   the eight copies stand 50 to 100 um from the pin, so one wire carries
+   both the setup and the hold path.
+
+Before and after
+----------------
+
+====================================== ======================= =======================
+figure                                 release run (route 4)    this change
+====================================== ======================= =======================
+pixel registers, midpoint from mean    -51.3 ps (sign-off, SS)  -20.4 to +0.5 ps (D, global route database, placement parasitics, SS)
+broadcast scan-end registers           +50.4, +54.2 ps          within the 25 ps window (D)
+port registers at the tree             -44.7 to +73.9 ps        -23.5 to +22.5 ps (D)
+``pix_data`` setup                     +17.8 ps (early clock)   +63 to +82 ps at ``pix_ready`` and no ``pix_data`` path among the worst at global route (D)
+hold at global route                   -3.5 ps                  -9.6 ps (``pix_ready``, D)
+====================================== ======================= =======================
+
+The sign-off figures of this form come from the clean run (run record
+Release run 2).
