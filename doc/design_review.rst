@@ -411,7 +411,10 @@ a case, where there is one.
        driver.
      - No run of the planned tree yet. Top clock tree 4 moved late port
        registers up the builder's tree, made the latest later (879.5 to
-       901.6 ps) and was reverted.
+       901.6 ps) and was reverted. On the builder's tree, clean run 2
+       (cras_top route 5) held every port register within 48.5 ps at
+       sign-off by moving port registers alone, by midpoint, at the tree
+       (run record Top clock tree 6).
    * - C5d
      - Clock pin slew. A clone gate that takes the place of a buffer level
        and drives 45 fF gives 88 ps at TT as ``ICGx4`` and 73 ps as
@@ -420,8 +423,10 @@ a case, where there is one.
      - A gate copy that drives registers directly is ``ICGx6p67DC`` or
        larger (53 ps), or drives a ``BUFx8`` leaf. The 60 ps is a TT target
        only, and the ``BUFx8`` leaf gives 75 ps at SS.
-     - No run covers it yet. Top route 3 had 94 ps at TT on the pixel port
-       registers raised one level.
+     - No run of the planned tree yet. Top route 3 had 94 ps at TT on the
+       pixel port registers raised one level; clean run 2 no longer raises
+       them, and read 115 ps on the ``axi_clk`` reset synchronizer, about
+       130 um of wire from its leaf.
    * - C5e
      - Pin move. M6 is horizontal, so the 103 um rise and the 44.6 um stubs
        cannot run on it. The column tap on the spine's centre line falls in

@@ -233,18 +233,32 @@ macro pins are estimates. The IR runs take the macros at 3 mW for each
 Open items
 ----------
 
-These misses stand in ``signoff/pending`` and are not closed in the views
-handed over.
+The views handed over are those of Release 1.0 (top route 4). Its misses
+are listed first. Clean run 2 (commit c9e407a, top route 5) closed the top's
+two clock items but brought three other misses, and its top was not handed
+over; ``signoff/pending`` describes run 2.
 
 ================= ==========================================================================
-item              miss
+item              miss in the handed-over views (Release 1.0, top route 4)
 ================= ==========================================================================
 top clocks        port skew 54 ps against 50 on 6 of 671 port registers, and clock pin slew
-                  94 ps at TT against 60 on 7 pins (top route 4, release run)
+                  94 ps at TT against 60 on 7 pins
 flat timing       -25 ps setup at SS on the stall loop, tile 3's hazard to tile 7's gate
                   enable; hold and FF met (top route 4 with tile route 6)
 clock skew        246.8 ps at SS and 187.7 ps at FF across the hierarchy against 100 ps, tile
-                  clock pins 31.5 ps apart against 20 (release run)
+                  clock pins 31.5 ps apart against 20
+================= ==========================================================================
+
+================= ==========================================================================
+item              miss in clean run 2 (top route 5, not handed over)
+================= ==========================================================================
+top clocks        clock pin slew 115 ps at TT on the ``axi_clk`` reset synchronizer, placed
+                  about 130 um of wire from its leaf; port skew 48.5 ps, met
+top slack         hold -2.7 ps at TT on three ``clk`` to ``axi_clk`` paths
+top electrical    slew 329 ps at FF on 24 loads of one 104-load net
+flat timing       -12 ps setup at SS and -11 ps hold at FF, both on the pixel port; stall
+                  loop +61 ps
+clock skew        240.6 ps at SS and 143.8 ps at FF, tile clock pins 34.3 ps apart
 ================= ==========================================================================
 
 The hold and setup figures at the SRAM pins in these runs rest on the macros'

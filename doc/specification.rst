@@ -462,7 +462,10 @@ other                            37        7         synchronizers, ties
 top's own logic                  40,178    7,983
 ================================ ========= ========= ==========================
 
-The top's own logic is 2.2 times the plan's 18,000. The splitter's pipelined
+With the head select's eight copies (RTL freeze), the top's own logic
+synthesizes to 39,488 cells (``synth_cells`` of clean run 2, commit c9e407a);
+the split above was not taken again. The top's own logic is 2.2 times the
+plan's 18,000. The splitter's pipelined
 divider carries each chord's payload along its stages and alone is larger
 than the plan's whole top, and the output FIFO is about twice the plan's
 4,000 cells.

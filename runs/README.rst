@@ -37,3 +37,8 @@ own clock buffers, and the resizer's design and timing repair.
    "cras_top clock tree 5 (scripted trunk, taps padded)", "clock tree", "", "", "", "", "", "", "", cras_top_clock_5.rst
    "cras_tile route 6 (release run)", "GDS, sign-off", 1.1, 0.0, 15.7, 0, 0, "", "2,947 / 138 / 1,013", release_1.rst
    "cras_top route 4 (release run)", "GDS, sign-off", 0.7, 0.0, 2.8, 0, 0, "", "16,617 / 685 / 3,093", release_1.rst
+   "cras_top clock tree 6 A (every late gate lifted)", "global route", -28.0, -237.3, -4.0, 0, "not routed", "", "", cras_top_clock_6.rst
+   "cras_top clock tree 6 B (early port registers buffered)", "global route", -22.1, -262.3, -4.0, 0, "not routed", "", "", cras_top_clock_6.rst
+   "cras_top clock tree 6 D (head select copies at their pins)", "global route", -7.9, -25.7, -9.6, 0, "not routed", "", "", cras_top_clock_6.rst
+   "cras_tile route 7 (clean run 2)", "GDS, sign-off", 1.1, 0.0, 15.7, 0, 0, "", "", release_2.rst
+   "cras_top route 5 (clean run 2)", "GDS, sign-off", 3.4, 0.0, 0.04, 0, 0, 7724.1, "16,851 / 770 / 3,180", release_2.rst

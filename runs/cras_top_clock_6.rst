@@ -91,6 +91,16 @@ B. Port registers only, early ones buffered, late gates lifted::
        [INFO FLW-0951] balance_clocks: late port register left: u_drain.east_data[47]$_DFF_P_/CLK +75.0 ps (no clock gate)
        [INFO FLW-0943] 4_cts: setup WNS -24.6 ps TNS -360.0 ps at slow, stall loop slack -24.3 ps, hold WNS -16.2 ps TNS -39.3 ps at fast
 
+   Its global route read::
+
+       [INFO FLW-0943] 5_1_grt: setup WNS -22.1 ps TNS -262.3 ps at slow, stall loop slack 51.2 ps, hold WNS -4.0 ps TNS -15.9 ps at fast
+
+   Its repair left a hold miss on ``pix_ready`` (-4.0 ps at FF on
+   ``head_select[7]/D``), and setup read -22.1 ps on ``pix_data[191]`` from
+   ``head_select[7]``: all eight copies stood at the ``pix_ready`` pin
+   (``repair_place.tcl`` moves every cell that the port reaches), and the
+   farthest drove its multiplexers through five buffers again.
+
    ``east_data[33]`` and ``[47]`` hang on ``clkbuf_leaf_93_clk_regs``, which
    the builder fed over 260 um from ``clkbuf_4_13__f_clk_regs`` through two
    buffers that the design repair added (``max_length9807``, ``wire9806``).
@@ -108,12 +118,8 @@ C. As B, with late ungated registers moved to a nearby ungated clock net and
    clock net within 100 um whose driver's output arrives up to 25 ps before
    the mean.
 
-   Its global route held a hold miss on ``pix_ready`` that the repair did not
-   clear (-4.0 ps at FF on ``head_select[7]/D``), and setup read -22.1 ps on
-   ``pix_data[191]`` from ``head_select[7]``: all eight copies stood at the
-   ``pix_ready`` pin (``repair_place.tcl`` moves every cell that the port
-   reaches), and the farthest drove its multiplexers through five buffers
-   again.
+   Its global route was stopped in its hold repair, which held at -4.0 ps on
+   ``head_select[7]/D``, the same miss as B's.
 
 D. As C, with each head select copy placed beside the middle of its 24
    ``pix_data`` pins (``build/top_c``, placed afresh). This is the form of
@@ -172,5 +178,7 @@ port registers at the tree             -44.7 to +73.9 ps        -23.5 to +22.5 p
 hold at global route                   -3.5 ps                  -9.6 ps (``pix_ready``, D)
 ====================================== ======================= =======================
 
-The sign-off figures of this form come from the clean run (run record
-Release run 2).
+The sign-off figures of this form come from the clean run (run record Clean
+run 2): port skew 48.5 ps against 50, none over, and the pixel registers no
+longer among the slow clock pins; hold at FF +0.04 ps after the ECO's hold
+swaps; three new misses elsewhere, recorded there.

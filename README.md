@@ -18,6 +18,48 @@ outlined, the SRAM macros filled by type, and the clock nets of `clk` and
 `axi_clk` over the dimmed signal routing, yellow up to the last buffer level
 and green from there to the registers, SRAMs and tiles.*
 
+## Clean run 2
+
+A second `make -k -j2 signoff` ran from a fresh clone of commit c9e407a with
+an empty `build/` (run record Clean run 2). It took in eight copies of the
+output FIFO's head select, port registers held at the clock mean by the
+tree stage, and per-corner flag offsets in the clock skew check (run record
+Top clock tree 6).
+
+**Status: the tile is signed off, the top is not, and this run is not a
+release.** `cras_tile` ends SIGNOFF PASS (27 passed), figure for figure as
+in Release 1.0. `cras_top` ends SIGNOFF FAIL (26 passed; failed: slack,
+electrical; open: clocks). The release run's two clock items are closed
+(port skew 48.5 ps against 50, pixel port registers no longer slow), but the
+new placement brought three misses: hold -2.7 ps at TT on three `clk` to
+`axi_clk` paths (the flow repairs hold at SS and FF only), slew 329 ps at FF
+on 24 pins of one 104-load net, and 115 ps of clock-pin slew at TT on the
+`axi_clk` reset synchronizer, placed about 130 um of wire from its leaf. The
+make target stopped at the top's sign-off, so the top's hand-off set was not
+built and the own checks were run by hand on the same build. Each miss now
+stands in `signoff/pending` with its cause. The hand-off set stays that of
+Release 1.0.
+
+![cras_top after routing, clean run 2](doc/images/cras_top_clock_run2.png)
+
+*`cras_top` of clean run 2 ("cras_top route 5"), drawn by
+`scripts/top_picture.tcl` from the run's final database: the same key as
+the picture below. The clock is still the tree builder's, so no trunk shows.*
+
+| target | specification | clean run 2 (c9e407a) |
+|---|---|---|
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 passed (cras_tile route 7) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical; clocks open (cras_top route 5) |
+| clock, top | 1.0 GHz at SS | setup +3.4 ps at SS; hold +0.04 ps at FF, -2.7 ps at TT |
+| port skew, top | 50 ps | 48.5 ps, none over |
+| clock pin slew, top | 60 ps at TT | 115.0 ps on 3 of 7,991 pins (`axi_clk` reset synchronizer) |
+| slew | 320 ps | 329 ps at FF on 24 pins, SS and TT met |
+| stall loop, final report | met | +88.5 ps |
+| die area, top | at most 125,200 um2 | 124,834.1 um2 |
+| IR drop, power, top | 2.5%; none | 1.52%; 281.7 mW |
+| buffers, top | none | 16,851 hold, 770 clock, 3,180 repair |
+| own checks (by hand on the run's build) | pass | scan shift (tile 8 of 8, top SCANTOP), reset simulation, floorplan and SLVT (1.08%) pass; flat timing fails (-12 ps setup at SS and -11 ps hold at FF, both on the pixel port; stall loop +61 ps, broadcast +15 ps); hierarchy skew fails (240.6 ps at SS, 143.8 ps at FF; tile clock pins 34.3 ps) |
+
 ## Release 1.0
 
 Release 1.0 is the design built by one `make -k -j2 signoff` from a clean
@@ -40,7 +82,9 @@ and no pin is over the slew limit. The project's own checks of flat timing
 and clock skew across the hierarchy fail, since the top's clock tree is still
 the tree builder's (clock trees 4 and 5 in `runs/`). Each miss stands in
 `signoff/pending` with its cause. RTL freeze is declared at commit 39b6c64
-(specification, RTL freeze), with one change since, in the output FIFO.
+(specification, RTL freeze), with two changes since, both in the output FIFO
+(the second after this release). `signoff/pending` now describes clean
+run 2.
 
 ## Targets and results
 
