@@ -129,7 +129,7 @@ clone on its databases, one after another, with the commands of the
                                  FAIL flat timing FF: hold slack -0.011 ns (pix_ready to head_select[0])
     failed: clock_skew           FAIL clock skew SS: skew 240.6 ps over 100.0 ps; tile clock pins spread 34.3 ps over 20.0 ps
                                  FAIL clock skew FF: skew 143.8 ps over 100.0 ps; tile clock pins spread 27.7 ps over 20.0 ps
-    SCAN_TOP_PLACEHOLDER
+    passed: scan_shift_top       scan_shift cras_top: 17 chains passed, 0 failed (its exit status was not kept: the sequence was stopped and the rest run side by side, so the closing line stands for it)
 
 In flat timing the stall loop meets by +61 ps at SS (skew -111 ps, tile 4's
 hazard to tile 6's gate enable), where the release run missed by 25 ps, and

@@ -58,7 +58,7 @@ the picture below. The clock is still the tree builder's, so no trunk shows.*
 | die area, top | at most 125,200 um2 | 124,834.1 um2 |
 | IR drop, power, top | 2.5%; none | 1.52%; 281.7 mW |
 | buffers, top | none | 16,851 hold, 770 clock, 3,180 repair |
-| own checks (by hand on the run's build) | pass | scan shift (tile 8 of 8, top SCANTOP), reset simulation, floorplan and SLVT (1.08%) pass; flat timing fails (-12 ps setup at SS and -11 ps hold at FF, both on the pixel port; stall loop +61 ps, broadcast +15 ps); hierarchy skew fails (240.6 ps at SS, 143.8 ps at FF; tile clock pins 34.3 ps) |
+| own checks (by hand on the run's build) | pass | scan shift (tile 8 of 8, top 17 of 17), reset simulation, floorplan and SLVT (1.08%) pass; flat timing fails (-12 ps setup at SS and -11 ps hold at FF, both on the pixel port; stall loop +61 ps, broadcast +15 ps); hierarchy skew fails (240.6 ps at SS, 143.8 ps at FF; tile clock pins 34.3 ps) |
 
 ## Release 1.0
 
