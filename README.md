@@ -44,7 +44,7 @@ Release 1.0.
 
 *`cras_top` of clean run 2 ("cras_top route 5"), drawn by
 `scripts/top_picture.tcl` from the run's final database: the same key as
-the picture below. The clock is still the tree builder's, so no trunk shows.*
+the picture above. The clock is still the tree builder's, so no trunk shows.*
 
 | target | specification | clean run 2 (c9e407a) |
 |---|---|---|
