@@ -166,8 +166,17 @@ $(TILE_BUILD)/views.done: $(TILE_BUILD)/views.inputs | $(TILE_BUILD)/final.done
 
 # SIGN-OFF
 # The whole run on the final database and GDS.
-$(TILE_BUILD)/signoff.done: $(TILE_BUILD)/final.done
-	$(SIGNOFF) run signoff/cras_tile.toml --out $(TILE_BUILD)/signoff -j $(NUM_CORES) --record
+# signoff.ran is made once the run has ended, whatever its verdict, so that
+# the own checks read its parasitics even when one of its checks failed;
+# signoff.done only when the run passed.
+$(TILE_BUILD)/signoff.ran: $(TILE_BUILD)/final.done
+	status=0; $(SIGNOFF) run signoff/cras_tile.toml --out $(TILE_BUILD)/signoff -j $(NUM_CORES) --record \
+	  || status=$$?; echo $$status > $(TILE_BUILD)/signoff.status
+	@touch $@
+
+$(TILE_BUILD)/signoff.done: $(TILE_BUILD)/signoff.ran
+	@status=$$(cat $(TILE_BUILD)/signoff.status); \
+	  test "$$status" = 0 || { echo "cras_tile: the sign-off run exited with $$status"; exit 1; }
 	@touch $@
 
 .PHONY: tile-route tile-eco tile-final tile-views tile-signoff

@@ -8,7 +8,8 @@ OWN_LOGS := build/own_checks
 .PHONY: signoff own-checks handoff
 signoff: tile-signoff top-signoff own-checks handoff
 
-own-checks: $(TILE_BUILD)/signoff.done $(TOP_BUILD)/signoff.done
+# The own checks follow the sign-off runs whatever their verdicts (signoff.ran).
+own-checks: $(TILE_BUILD)/signoff.ran $(TOP_BUILD)/signoff.ran
 	@rm -rf $(OWN_LOGS) && mkdir -p $(OWN_LOGS)
 	@check() { \
 	  name=$$1; shift; \
@@ -71,7 +72,7 @@ $(HANDOFF)/cras_tile.done: $(TILE_BUILD)/signoff.done $(TILE_BUILD)/views.done
 	@touch $@
 
 # The top's sign-off reads the tile's views and GDS from the tile's hand-off.
-$(TOP_BUILD)/signoff.done: $(HANDOFF)/cras_tile.done
+$(TOP_BUILD)/signoff.ran: $(HANDOFF)/cras_tile.done
 
 $(HANDOFF)/cras_top.done: $(TOP_BUILD)/signoff.done $(TOP_BUILD)/out_views.done
 	$(call handoff_level,cras_top,$(TOP_RESULTS),$(TOP_OUT_VIEWS),$(TOP_BUILD)/signoff)

@@ -107,6 +107,12 @@ export CRAS_TILE_CLOCK_WINDOW = 10
 export CRAS_PORT_WINDOW = 25
 export CRAS_GATE_UPPER_LOADS = 8
 export CRAS_GATE_ENABLE_MARGIN = 40
+# Register clock pins further than this from their leaf (um) get a buffer
+# beside them (clock_reach.tcl).
+export CRAS_CLOCK_REACH = 65
+export CRAS_CLOCK_REACH_BUFFER = BUFx4_ASAP7_75t_L
+# Most loads a data net keeps from the tree on (post_cts.tcl).
+export CRAS_MAX_FANOUT = 48
 # The scripted trunk along the spine (clock_trunk.tcl, tap_delays.tcl) is off:
 # see the run record Top clock tree 5.
 export CRAS_CLOCK_TRUNK ?= 0

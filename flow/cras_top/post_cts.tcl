@@ -36,6 +36,7 @@ if { [info exists ::env(CRAS_CLOCK_TRUNK)] && $::env(CRAS_CLOCK_TRUNK) } {
   source $::env(CRAS_TOP_SCRIPTS)/tap_delays.tcl
 }
 source $::env(CRAS_TOP_SCRIPTS)/balance_clocks.tcl
+source $::env(CRAS_TOP_SCRIPTS)/clock_reach.tcl
 utl::info FLW 946 "post_cts: tile clock pins [arrival_range $tile_clock_pins]"
 foreach pin $sram_clock_pins {
   puts [format "SRAM clock %-40s %s" [get_full_name $pin] [arrival_range [list $pin]]]
@@ -46,6 +47,14 @@ foreach pin $sram_clock_pins {
 # it is built, and timing is repaired against them here.
 set ::clock_tree_built 1
 read_sdc $::env(CRAS_TOP_SDC)
+# Clean run 2 left a BUFx10 with 104 loads in the FIFO's output banks at
+# 329 ps of slew at fast against 320, where the estimate had read it inside
+# the 30% margin: the wire of such a dense net reads short before routing.
+# The nets of 77 loads and more held the highest slews (213 to 329 ps), those
+# of 64 loads or fewer at most 214 ps. From the tree on, repair splits every
+# net above CRAS_MAX_FANOUT loads; the global-route repair reads the same
+# limit from the constraints that this stage writes.
+set_max_fanout $::env(CRAS_MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin 30
 repair_timing_helper -setup
