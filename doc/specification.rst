@@ -351,7 +351,12 @@ both         driven by the tester                     10.0 ns    shift
 
 The two functional clocks are timed together as one domain, so a path between
 them is a single-cycle path of 1 ns. Setup uncertainty is 30 ps and hold
-uncertainty 8 ps in every mode.
+uncertainty 8 ps in every mode. The flow's own constraints, which sign-off
+does not read, carry 33 ps of hold uncertainty on paths between the two
+clocks: while ``axi_clk`` is aligned by a chain of buffers at its pin
+(Clock tree), the flow's estimates before routing read those paths about
+20 ps better than routing gives, and clean run 2 missed hold by 2.7 ps at TT
+on three of them (``constraints/cras_top_flow.sdc``).
 
 ``rst_n`` resets the core and ``axi_rst_n`` the AXI registers. Both are active
 low, may be asserted at any time, and act through a two-flop synchronizer on
@@ -622,6 +627,12 @@ Structure of the top's tree
   up if the net above stays under eight loads and the gate's enable keeps
   40 ps of slack. Lifting every late gate overloaded the delay buffers' nets
   (run record Top clock tree 6), so only port registers move.
+* A register clock pin more than 65 um of Manhattan distance from the driver
+  of its net gets a ``BUFx4_ASAP7_75t_L`` beside it (``clock_reach.tcl``,
+  after ``balance_clocks.tcl``). In clean run 2 the builder left the
+  ``axi_clk`` reset synchronizer, placed at the ``axi_rst_n`` pin, 67 to
+  133 um of wire from its leaf, with 84 to 115 ps of clock pin slew at TT;
+  every other register was within 62 um of its driver and at most 60 ps.
 
 Clock pins
 ~~~~~~~~~~
