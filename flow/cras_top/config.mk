@@ -108,8 +108,9 @@ export CRAS_PORT_WINDOW = 25
 export CRAS_GATE_UPPER_LOADS = 8
 export CRAS_GATE_ENABLE_MARGIN = 40
 # Register clock pins further than this from their leaf (um) get a buffer
-# beside them (clock_reach.tcl).
+# beside them (clock_reach.tcl); port registers on clk only beyond the first.
 export CRAS_CLOCK_REACH = 65
+export CRAS_CLOCK_REACH_INNER = 45
 export CRAS_CLOCK_REACH_BUFFER = BUFx4_ASAP7_75t_L
 # Most loads a data net keeps from the tree on (post_cts.tcl).
 export CRAS_MAX_FANOUT = 48
