@@ -426,7 +426,10 @@ a case, where there is one.
      - No run of the planned tree yet. Top route 3 had 94 ps at TT on the
        pixel port registers raised one level; clean run 2 no longer raises
        them, and read 115 ps on the ``axi_clk`` reset synchronizer, about
-       130 um of wire from its leaf.
+       130 um of wire from its leaf. ``clock_reach.tcl`` buffers far
+       registers: at a 65 um reach (top route 6) one FIFO leaf read 62.2 ps;
+       at 45 um (clean run 3) another FIFO leaf, with wire on both sides of
+       its driver, read 72.9 ps on three registers.
    * - C5e
      - Pin move. M6 is horizontal, so the 103 um rise and the 44.6 um stubs
        cannot run on it. The column tap on the spine's centre line falls in

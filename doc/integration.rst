@@ -236,7 +236,10 @@ Open items
 The views handed over are those of Release 1.0 (top route 4). Its misses
 are listed first. Clean run 2 (commit c9e407a, top route 5) closed the top's
 two clock items but brought three other misses, and its top was not handed
-over; ``signoff/pending`` describes run 2.
+over. Clean run 3 (commit 933d1bd, top route 7) closed those three and
+missed by less: hold -0.86 ps at FF on ``pix_ready`` to a head select copy,
+and 72.9 ps of clock pin slew at TT on three output-FIFO registers; its top
+was not handed over either. ``signoff/pending`` describes run 3.
 
 ================= ==========================================================================
 item              miss in the handed-over views (Release 1.0, top route 4)

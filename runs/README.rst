@@ -43,3 +43,5 @@ own clock buffers, and the resizer's design and timing repair.
    "cras_tile route 7 (clean run 2)", "GDS, sign-off", 1.1, 0.0, 15.7, 0, 0, "", "", release_2.rst
    "cras_top route 5 (clean run 2)", "GDS, sign-off", 3.4, 0.0, 0.04, 0, 0, 7724.1, "16,851 / 770 / 3,180", release_2.rst
    "cras_top route 6 (fan-out limit, clock reach 65 um, inter-clock hold uncertainty)", "GDS, sign-off", 2.5, 0.0, 0.67, 0, 0, "", "17,007 / 772 / 3,597", cras_top_route_6.rst
+   "cras_tile route 8 (clean run 3)", "GDS, sign-off", 1.1, 0.0, 15.7, 0, 0, "", "2,947 / 138 / 1,013", release_3.rst
+   "cras_top route 7 (clean run 3, clock reach 45 um)", "GDS, sign-off", 1.6, 0.0, -0.86, 0, 0, 7830.3, "17,038 / 787 / 3,596", release_3.rst

@@ -18,6 +18,52 @@ outlined, the SRAM macros filled by type, and the clock nets of `clk` and
 `axi_clk` over the dimmed signal routing, yellow up to the last buffer level
 and green from there to the registers, SRAMs and tiles.*
 
+## Clean run 3
+
+A third `make -k -j2 signoff` ran from a fresh clone of commit 933d1bd with
+an empty `build/` (run record Clean run 3). It took in the fixes of clean
+run 2's three misses (run record Top route 6): 33 ps of hold uncertainty
+between `clk` and `axi_clk` in the flow only, a fan-out limit of 48 from the
+tree on, and a clock buffer beside register clock pins far from their leaf
+(`clock_reach.tcl`). The own checks now follow a sign-off run whatever its
+verdict, so the make target ran them.
+
+**Status: the tile is signed off, the top is not, and this run is not a
+release.** `cras_tile` ends SIGNOFF PASS (27 passed), figure for figure as
+in Release 1.0 and clean run 2. `cras_top` ends SIGNOFF FAIL (27 passed;
+failed: slack, clocks). Clean run 2's misses are closed: hold at TT between
+the clocks, slew at FF (worst 276 ps, at SS) and the reset synchronizer's clock
+slew. Two remain, both small and both with their cause in
+`signoff/pending`: hold -0.86 ps at FF on `pix_ready` to one head select
+copy, whose window between hold at FF and setup at SS is about 2 ps with
+5% OCV on about 750 ps of insertion; and 72.9 ps of clock-pin slew at TT
+on three registers of one output-FIFO leaf, where the reach pass's
+distance rule left a leaf with wire on two sides of its driver. The
+hand-off set stays that of Release 1.0.
+
+![cras_top after routing, clean run 3](doc/images/cras_top_clock_run3.png)
+
+*`cras_top` of clean run 3 ("cras_top route 7"), drawn by
+`scripts/top_picture.tcl` from the run's final database, with the key of
+the release picture above. The clock is still the tree builder's, so no
+trunk shows.*
+
+| target | specification | clean run 3 (933d1bd) |
+|---|---|---|
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 passed (cras_tile route 8) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks (cras_top route 7) |
+| clock, tile | 1.0 GHz at SS | setup +1.1 ps at SS, hold +15.7 ps at FF |
+| clock, top | 1.0 GHz at SS | setup +1.6 ps at SS; hold -0.86 ps at FF (2 endpoints, `pix_ready`), +11.8 ps at TT |
+| port skew, top | 50 ps (`clk`), 100 ps (`axi_clk`) | every port skew item passes |
+| clock pin slew, top | 60 ps at TT | 72.9 ps on 3 of 7,991 pins (one output-FIFO leaf) |
+| slew | 320 ps | 276 ps worst (SS), none over |
+| stall loop, final report | met | +67.0 ps |
+| die area, top | at most 125,200 um2 | 124,834.1 um2 |
+| IR drop, power, top | 2.5%; none | 1.53%; 281.7 mW |
+| buffers, top | none | 17,038 hold, 787 clock, 3,596 repair |
+| own checks | pass | OWN_ROW |
+
+
 ## Clean run 2
 
 A second `make -k -j2 signoff` ran from a fresh clone of commit c9e407a with
