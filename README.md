@@ -130,7 +130,7 @@ the tree builder's (clock trees 4 and 5 in `runs/`). Each miss stands in
 `signoff/pending` with its cause. RTL freeze is declared at commit 39b6c64
 (specification, RTL freeze), with two changes since, both in the output FIFO
 (the second after this release). `signoff/pending` now describes clean
-run 2.
+run 3.
 
 ## Targets and results
 
