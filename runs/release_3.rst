@@ -109,4 +109,24 @@ The top's two misses
 Own checks
 ----------
 
-OWN_PLACEHOLDER
+``make -k -j2 signoff`` ran them from ``signoff.ran`` (``build/own_checks``)::
+
+    passed: scan_shift_tile     8 of 8 chains
+    failed: scan_shift_top      14 chains passed, 3 failed
+    failed: flat_timing         setup -0.031 ns at SS (39 endpoints; broadcast -0.031, stall loop +0.038), hold -0.010 ns at FF
+    failed: clock_skew          246.3 ps across the hierarchy at SS, tile clock pins 38.6 ps
+    passed: reset_sim
+    passed: slvt_share          1.05% (tile 0.80%, top's own cells 1.93%)
+    passed: floorplan
+
+The top's scan shift is a new miss of this run (clean run 2: 17 of 17)::
+
+    chain 13: netlist broken, SE of \u_out_fifo.bank_row[343]$_DFFE_PP_ is not on scan_en, simulation 1711 cycles with the opposite polarity, FAIL
+    chain 14: netlist broken, SE of \u_out_fifo.bank_row[345]$_DFFE_PP_ is not on scan_en, simulation 1714 cycles, FAIL
+    chain 15: netlist broken, SE of \u_drain.row_data[182]$_DFF_P_ is not on scan_en, simulation 1711 cycles with the opposite polarity, FAIL
+
+The SE pin of ``bank_row[343]`` is on ``net9621``, driven by
+``place9640`` (``BUFx2_ASAP7_75t_L``); the cause was not read further. The
+fan-out limit of this run is the first suspect, since it rebuffered the
+``scan_en`` tree; it stays a listed miss until diagnosed.
+

@@ -61,7 +61,7 @@ trunk shows.*
 | die area, top | at most 125,200 um2 | 124,834.1 um2 |
 | IR drop, power, top | 2.5%; none | 1.53%; 281.7 mW |
 | buffers, top | none | 17,038 hold, 787 clock, 3,596 repair |
-| own checks | pass | OWN_ROW |
+| own checks | pass | scan shift tile 8 of 8 chains; top 14 of 17 (chains 13 to 15: SE not traced to `scan_en`, new in this run, not diagnosed); reset simulation, floorplan and SLVT (1.05%) pass; flat timing fails (-31 ps setup at SS, broadcast -31 ps, stall loop +38 ps; -10 ps hold at FF); hierarchy skew fails (246.3 ps at SS, 141.4 ps at FF; tile clock pins 38.6 ps) |
 
 
 ## Clean run 2
