@@ -161,10 +161,20 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done
 # Threshold swaps on the routed database against parasitics extracted from
 # its routing. The stage reads the router's own result and writes 5_route.odb
 # again, ahead of the final stage, so that it reruns from the same start.
+# Two sessions of one corner each first time the endpoints near failing as
+# sign-off does (eco_reference.tcl), side by side; the swaps then hold each
+# endpoint to its margin as those sessions read it.
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/grt.inputs FORCE
-	$(call content_stamp, cat $< flow/cras_top/eco.tcl)
+	$(call content_stamp, cat $< flow/cras_top/eco.tcl flow/cras_top/eco_reference.tcl; $(call top_config_section,ECO))
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/route.done
+	rm -f $(TOP_RESULTS)/5_4_eco_reference_slow.txt $(TOP_RESULTS)/5_4_eco_reference_fast.txt
+	for corner in slow fast; do \
+	  $(TOP_BACK_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/cras_top/eco_reference.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_reference_$$corner CORNERS=$$corner > /dev/null & \
+	done; status=0; for job in 1 2; do wait -n || status=1; done; \
+	for corner in slow fast; do grep -h 'FLW-0967' $(TOP_BUILD)/logs/5_4_eco_reference_$$corner.log \
+	  || { tail -20 $(TOP_BUILD)/logs/5_4_eco_reference_$$corner.log; status=1; }; done; exit $$status
 	$(TOP_BACK_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/cras_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@grep -h 'FLW-096' $(TOP_BUILD)/logs/5_4_eco.log | tee $(TOP_BUILD)/reports/eco_summary.txt
 	@touch $@

@@ -133,12 +133,25 @@ export POST_GLOBAL_ROUTE_TCL = $(CRAS_TOP_SCRIPTS)/post_grt.tcl
 # 60 ps, and clean run 3's estimate read its failing pins within 1.5 ps of
 # extraction.
 export CRAS_GRT_CLOCK_SLEW = 52
-# Hold slack in ps that the ECO stage's swaps aim at (eco.tcl): its
-# timing read clean run 3's worst hold 1 ps better than sign-off.
-export CRAS_ECO_HOLD_MARGIN = 2
-# Setup slack in ps that the ECO stage's swaps keep (eco.tcl): its timing
-# read clean run 3's worst setup 0.4 ps better than sign-off.
+
+# ECO
+# Hold slack in ps that the ECO stage's swaps aim at (eco.tcl), as the
+# one-corner reference timing reads it (eco_reference.tcl): the final stage's
+# fill and sign-off's own extraction still move hold by a fraction of a ps.
+# It was 2 ps while the ECO's own timing read hold on port paths up to 2.5 ps
+# better than sign-off; a swap costs the pix_ready paths 3 to 4 ps of setup
+# at SS for each ps of hold at FF, so the margin is kept small.
+export CRAS_ECO_HOLD_MARGIN = 1
+# Setup slack in ps that the ECO stage's swaps keep, over the largest amount
+# by which the ECO's two-corner timing reads setup better than the reference.
 export CRAS_ECO_SETUP_MARGIN = 1
+# Hold gain in ps taken off a swap that touches a cell whose timing arcs
+# differ between the corners' libraries (eco.tcl): the ECO's two-corner
+# timing read such swaps 0.4 to 0.9 ps better than one-corner timing.
+export CRAS_ECO_ARC_PENALTY = 1.0
+# Endpoints within this many ps of failing are timed one corner a session
+# for the ECO stage (eco_reference.tcl).
+export CRAS_ECO_REFERENCE_RANGE = 20
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(CRAS_TOP_SCRIPTS)/layer_rc.tcl

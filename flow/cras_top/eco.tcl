@@ -56,6 +56,119 @@ proc worst_path_slack { delay } {
 
 report_slack 960 before
 
+# REFERENCE
+# eco_reference.tcl timed the same database and extraction one corner a
+# session, as sign-off does: hold at the fast corner and setup at the slow
+# one. Both corners in this session count the port budgets from another
+# reference register (see there), so an endpoint can read better here than
+# in sign-off. Each hold endpoint that reads better here by some ps is held
+# to the hold margin plus that offset; the setup margin is raised by the
+# largest setup offset. Missing reference files stop the stage.
+proc read_reference { corner } {
+  set name $::env(RESULTS_DIR)/5_4_eco_reference_$corner.txt
+  if { ![file exists $name] } {
+    error "eco: reference timing $name is missing"
+  }
+  set table {}
+  set in [open $name]
+  while { [gets $in line] >= 0 } {
+    if { [string match #* $line] } {
+      continue
+    }
+    if { [llength $line] != 2 || ![string is double -strict [lindex $line 1]] } {
+      error "eco: unparsed line in $name: $line"
+    }
+    dict set table [lindex $line 0] [lindex $line 1]
+  }
+  close $in
+  return $table
+}
+
+proc endpoint_object { name } {
+  set object [get_pins -quiet $name]
+  if { [llength $object] != 1 } {
+    set object [get_ports -quiet $name]
+  }
+  if { [llength $object] != 1 } {
+    error "eco: reference endpoint $name is not one pin or port here"
+  }
+  return $object
+}
+
+proc scene_slack { endpoint delay scene } {
+  set path [lindex [find_timing_paths -to $endpoint -path_delay $delay -scenes $scene] 0]
+  if { $path eq "" } {
+    return ""
+  }
+  return [get_property $path slack]
+}
+
+set hold_offset {}
+set worst_hold_offset 0.0
+set worst_hold_name ""
+dict for { name slack } [read_reference fast] {
+  set own [scene_slack [endpoint_object $name] min fast]
+  if { $own eq "" } {
+    error "eco: reference endpoint $name has no hold path here"
+  }
+  set offset [expr { $own - $slack }]
+  if { $offset > 0.01 } {
+    dict set hold_offset $name $offset
+    if { $offset > $worst_hold_offset } {
+      set worst_hold_offset $offset
+      set worst_hold_name $name
+    }
+  }
+}
+set setup_offset 0.0
+set worst_setup_name ""
+dict for { name slack } [read_reference slow] {
+  set own [scene_slack [endpoint_object $name] max slow]
+  if { $own eq "" } {
+    error "eco: reference endpoint $name has no setup path here"
+  }
+  if { $own - $slack > $setup_offset } {
+    set setup_offset [expr { $own - $slack }]
+    set worst_setup_name $name
+  }
+}
+utl::info FLW 968 [format "eco: reference, %d hold endpoints read better here than alone at the fast corner (up to %.2f ps, %s); setup up to %.2f ps better (%s)" \
+  [dict size $hold_offset] $worst_hold_offset $worst_hold_name $setup_offset $worst_setup_name]
+
+# The hold slack of an endpoint as sign-off reads it, and the endpoints whose
+# hold so read is under a margin.
+proc hold_offset { endpoint } {
+  set name [get_full_name $endpoint]
+  if { [dict exists $::hold_offset $name] } {
+    return [dict get $::hold_offset $name]
+  }
+  return 0.0
+}
+
+proc hold_short_endpoints { margin limit } {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max [expr { $margin + $::worst_hold_offset }] \
+      -group_path_count $limit -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if { [get_property $path slack] - [hold_offset $endpoint] < $margin } {
+      lappend endpoints $endpoint $path
+    }
+  }
+  return $endpoints
+}
+
+proc worst_hold_slack {} {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay min -slack_max [expr { 1000 + $::worst_hold_offset }] \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    set slack [expr { [get_property $path slack] - [hold_offset [get_property $path endpoint]] }]
+    if { $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # THRESHOLD SWAPS
 # The kit's L, R and SL cells of one function share a layout, so a swap keeps
 # every pin and wire and needs no new routing. Clock gates are left alone,
@@ -75,6 +188,37 @@ proc swappable { pin } {
   return $inst
 }
 
+# The kit's fast-corner RVT library of simple cells is of a later release
+# than the slow corner's, and its XNOR2, XOR2 and HAxp5 cells have other
+# timing arcs (conditional and non-unate ones, STA-1111 when read). With both
+# corners in one session, the timer takes such a cell's arcs from the slow
+# corner's cell and times the fast corner through them, so that a swap into
+# or out of one is misjudged at the fast corner. On a scratch ECO of clean
+# run 4's database this session read each of four head select copies'
+# XNOR2x2 going from L to R as 3.47 to 3.52 ps more hold at FF, where
+# one-corner timing of the same change read 2.64 to 3.07 ps; the setup
+# change at SS was read within 0.3 ps. A hold swap that touches such a cell
+# is therefore judged with CRAS_ECO_ARC_PENALTY ps less hold gain, and the
+# endpoint keeps that penalty for the rest of the stage.
+proc corner_consistent { master_name } {
+  if { ![dict exists $::consistent_masters $master_name] } {
+    set arc_lists {}
+    foreach cell [get_lib_cells -quiet */$master_name] {
+      lappend arc_lists [lsort [lmap arc_set [$cell timing_arc_sets] { $arc_set full_name }]]
+    }
+    set consistent [expr { [llength [lsort -unique $arc_lists]] <= 1 }]
+    dict set ::consistent_masters $master_name $consistent
+    if { !$consistent } {
+      utl::info FLW 969 "eco: $master_name has other timing arcs at the fast corner than at the slow one"
+    }
+  }
+  return [dict get $::consistent_masters $master_name]
+}
+set consistent_masters {}
+set arc_penalty $::env(CRAS_ECO_ARC_PENALTY)
+
+# 0 if the cell has no such flavour, 1 after a swap between cells whose arcs
+# agree at both corners, 2 after a swap that touches a cell whose arcs don't.
 proc swap_flavour { inst flavour } {
   set master [[$inst getMaster] getName]
   set other [[ord::get_db] findMaster [regsub {_(L|R|SL)$} $master _$flavour]]
@@ -82,7 +226,10 @@ proc swap_flavour { inst flavour } {
     return 0
   }
   $inst swapMaster $other
-  return 1
+  if { [corner_consistent $master] && [corner_consistent [$other getName]] } {
+    return 1
+  }
+  return 2
 }
 
 proc slvt_share { block } {
@@ -108,7 +255,7 @@ proc slvt_share { block } {
 # top's own SLVT share passes 15%, far under the 28% allowed, because a miss
 # that needs that many swaps needs a new placement rather than an ECO.
 set slvt_limit 15.0
-set setup_margin $::env(CRAS_ECO_SETUP_MARGIN)
+set setup_margin [expr { $::env(CRAS_ECO_SETUP_MARGIN) + $setup_offset }]
 set setup_swaps 0
 for { set pass 1 } { $pass <= 6 } { incr pass } {
   if { [worst_path_slack max] >= $setup_margin } {
@@ -127,7 +274,9 @@ for { set pass 1 } { $pass <= 6 } { incr pass } {
     break
   }
   foreach inst [dict keys $found] {
-    incr setup_swaps [swap_flavour $inst SL]
+    if { [swap_flavour $inst SL] } {
+      incr setup_swaps
+    }
   }
   set share [slvt_share $block]
   utl::info FLW 961 [format "eco: setup pass %d, %d cells to SLVT, top SLVT share %.2f%%" \
@@ -144,7 +293,7 @@ for { set pass 1 } { $pass <= 6 } { incr pass } {
 # once for each of its pins on the path.
 proc hold_slack { endpoint } {
   set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
-  return [get_property $path slack]
+  return [expr { [get_property $path slack] - [hold_offset $endpoint] }]
 }
 
 # The worst setup slack at any pin of the cell: its outputs for the paths
@@ -174,14 +323,15 @@ proc setup_slack { cell } {
 # fraction of a ps.
 set hold_margin $::env(CRAS_ECO_HOLD_MARGIN)
 set hold_swaps 0
-for { set pass 1 } { $pass <= 3 && [worst_path_slack min] < $hold_margin } { incr pass } {
+set penalized 0
+for { set pass 1 } { $pass <= 3 && [worst_hold_slack] < $hold_margin } { incr pass } {
   set failing {}
-  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
+  foreach { endpoint path } [hold_short_endpoints $hold_margin 200] {
     set pins {}
     foreach point [get_property $path points] {
       lappend pins [get_property $point pin]
     }
-    lappend failing [get_property $path endpoint] $pins
+    lappend failing $endpoint $pins
   }
 
   set swaps $hold_swaps
@@ -198,13 +348,21 @@ for { set pass 1 } { $pass <= 3 && [worst_path_slack min] < $hold_margin } { inc
       set master [$inst getMaster]
       set flavour [dict get {SL L L R R {}} [regsub {.*_ASAP7_75t_} [$master getName] {}]]
       set cell_setup [setup_slack [get_cells -of_objects $pin]]
-      if { $flavour eq "" || ![swap_flavour $inst $flavour] } {
+      set swapped [expr { $flavour eq "" ? 0 : [swap_flavour $inst $flavour] }]
+      if { $swapped == 0 } {
         continue
       }
-      if { [setup_slack [get_cells -of_objects $pin]] < min($setup_margin, $cell_setup) || [hold_slack $endpoint] <= $slack } {
+      set penalty [expr { $swapped == 2 ? $::arc_penalty : 0.0 }]
+      if { [setup_slack [get_cells -of_objects $pin]] < min($setup_margin, $cell_setup) \
+        || [hold_slack $endpoint] - $penalty <= $slack } {
         $inst swapMaster $master
       } else {
         incr hold_swaps
+        if { $penalty > 0 } {
+          dict set hold_offset [get_full_name $endpoint] [expr { [hold_offset $endpoint] + $penalty }]
+          set worst_hold_offset [expr { max($worst_hold_offset, [hold_offset $endpoint]) }]
+          incr penalized
+        }
       }
     }
   }
@@ -223,7 +381,7 @@ for { set pass 1 } { $pass <= 3 && [worst_path_slack min] < $hold_margin } { inc
 # (port_clock_delay33) arrives about 30 ps after the registers' mean at FF
 # and 8 ps at SS, and whose path had no data cell left to swap.
 proc hold_short_count { margin } {
-  return [llength [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]]
+  return [expr { [llength [hold_short_endpoints $margin 100000]] / 2 }]
 }
 
 proc leaf_buffer { endpoint } {
@@ -250,10 +408,10 @@ proc leaf_buffer { endpoint } {
 
 set clock_swaps 0
 set clock_swap_names {}
-if { [worst_path_slack min] < $hold_margin } {
+if { [worst_hold_slack] < $hold_margin } {
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
-    lappend endpoints [get_property $path endpoint]
+  foreach { endpoint path } [hold_short_endpoints $hold_margin 200] {
+    lappend endpoints $endpoint
   }
   foreach endpoint $endpoints {
     set slack [hold_slack $endpoint]
@@ -291,7 +449,7 @@ if { [worst_path_slack min] < $hold_margin } {
 }
 
 set share [slvt_share $block]
-report_slack 962 "after $setup_swaps swaps for setup, $hold_swaps for hold and $clock_swaps clock buffers for hold"
+report_slack 962 "after $setup_swaps swaps for setup, $hold_swaps for hold ($penalized judged with the arc penalty) and $clock_swaps clock buffers for hold"
 utl::info FLW 963 [format "eco: top SLVT share %.2f%%" $share]
 
 # REPORTS
