@@ -145,6 +145,13 @@ proc hold_offset { endpoint } {
   return 0.0
 }
 
+proc name_offset { name } {
+  if { [dict exists $::hold_offset $name] } {
+    return [dict get $::hold_offset $name]
+  }
+  return 0.0
+}
+
 proc hold_short_endpoints { margin limit } {
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -slack_max [expr { $margin + $::worst_hold_offset }] \
@@ -157,9 +164,12 @@ proc hold_short_endpoints { margin limit } {
   return $endpoints
 }
 
+# The worst hold slack so read, among the endpoints within 20 ps of the
+# margin; the margin plus 20 ps if none is.
 proc worst_hold_slack {} {
-  set worst 1e30
-  foreach path [find_timing_paths -path_delay min -slack_max [expr { 1000 + $::worst_hold_offset }] \
+  set range [expr { $::env(CRAS_ECO_HOLD_MARGIN) + 20.0 }]
+  set worst $range
+  foreach path [find_timing_paths -path_delay min -slack_max [expr { $range + $::worst_hold_offset }] \
       -group_path_count 2000 -endpoint_path_count 1] {
     set slack [expr { [get_property $path slack] - [hold_offset [get_property $path endpoint]] }]
     if { $slack < $worst } {
@@ -448,8 +458,106 @@ if { [worst_hold_slack] < $hold_margin } {
   }
 }
 
+# BALANCE
+# An endpoint still short of the hold margin has a window between hold at
+# FF and setup at SS narrower than the steps so far: each threshold step up
+# of a data cell costs the pix_ready paths 3 to 4 ps of setup at SS for a ps
+# of hold at FF, and a capture leaf's step moves every register on the leaf.
+# Here each cell on the worst hold paths and on the worst setup paths, and
+# their capture leaf buffers, is tried one threshold up and one down, and the
+# one step that most raises the lesser of the worst hold slack less its
+# margin and the worst setup slack less its margin is kept, round by round,
+# while that figure rises by more than 0.05 ps. A step into a cell whose arcs
+# differ between the corners carries the arc penalty on the endpoints whose
+# short paths pass through it.
+proc balance_figure {} {
+  return [expr { min([worst_hold_slack] - $::hold_margin, [worst_path_slack max] - $::setup_margin) }]
+}
+
+proc balance_candidates {} {
+  set found {}
+  foreach { endpoint path } [hold_short_endpoints $::hold_margin 20] {
+    set name [get_full_name $endpoint]
+    foreach point [get_property $path points] {
+      set inst [swappable [get_property $point pin]]
+      if { $inst ne "NULL" } {
+        dict lappend found $inst $name
+      }
+    }
+    set leaf [leaf_buffer $endpoint]
+    if { $leaf ne "NULL" } {
+      dict lappend found $leaf {}
+    }
+  }
+  foreach path [find_timing_paths -path_delay max -slack_max $::setup_margin -group_path_count 20 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set inst [swappable [get_property $point pin]]
+      if { $inst ne "NULL" } {
+        dict lappend found $inst {}
+      }
+    }
+    set leaf [leaf_buffer [get_property $path endpoint]]
+    if { $leaf ne "NULL" } {
+      dict lappend found $leaf {}
+    }
+  }
+  return $found
+}
+
+set balance_steps {}
+set figure [balance_figure]
+for { set round 1 } { $round <= 12 && $figure < 0 } { incr round } {
+  set best {}
+  set best_figure $figure
+  dict for { inst names } [balance_candidates] {
+    set master [$inst getMaster]
+    set flavour [regsub {.*_ASAP7_75t_} [$master getName] {}]
+    set names [lsort -unique [lsearch -all -inline -not -exact $names {}]]
+    foreach other [dict get {SL {L} L {SL R} R {L}} $flavour] {
+      set swapped [swap_flavour $inst $other]
+      if { $swapped == 0 } {
+        continue
+      }
+      set step_penalties {}
+      if { $swapped == 2 && ![corner_consistent [[$inst getMaster] getName]] } {
+        foreach name $names {
+          lappend step_penalties $name [name_offset $name]
+          dict set hold_offset $name [expr { [name_offset $name] + $arc_penalty }]
+        }
+        set worst_hold_offset [expr { $worst_hold_offset + $arc_penalty }]
+      }
+      set trial [balance_figure]
+      if { $trial > $best_figure + 0.05 } {
+        set best [list $inst $other $step_penalties]
+        set best_figure $trial
+      }
+      foreach { name offset } $step_penalties {
+        dict set hold_offset $name $offset
+      }
+      if { [llength $step_penalties] } {
+        set worst_hold_offset [expr { $worst_hold_offset - $arc_penalty }]
+      }
+      $inst swapMaster $master
+    }
+  }
+  if { [llength $best] == 0 } {
+    break
+  }
+  lassign $best inst other step_penalties
+  set from [[$inst getMaster] getName]
+  swap_flavour $inst $other
+  foreach { name offset } $step_penalties {
+    dict set hold_offset $name [expr { $offset + $arc_penalty }]
+    set worst_hold_offset [expr { max($worst_hold_offset, $offset + $arc_penalty) }]
+  }
+  lappend balance_steps [$inst getName]
+  utl::info FLW 970 [format "eco: balance round %d, %s from %s to %s, figure %.2f to %.2f ps" \
+    $round [$inst getName] $from [[$inst getMaster] getName] $figure $best_figure]
+  set figure $best_figure
+}
+
 set share [slvt_share $block]
-report_slack 962 "after $setup_swaps swaps for setup, $hold_swaps for hold ($penalized judged with the arc penalty) and $clock_swaps clock buffers for hold"
+report_slack 962 "after $setup_swaps swaps for setup, $hold_swaps for hold ($penalized judged with the arc penalty), $clock_swaps clock buffers for hold and [llength $balance_steps] balance steps"
 utl::info FLW 963 [format "eco: top SLVT share %.2f%%" $share]
 
 # REPORTS
