@@ -957,14 +957,26 @@ the flow's estimate leaves them a window of about 27 ps between hold at FF
 and setup at SS.
 After routing, the window is a few ps: clean run 3 ended -0.86 ps of hold
 at FF on a head select copy whose leaf arrives about 30 ps after the mean at
-FF but 8 ps at SS. The ECO stage's threshold swaps therefore aim at 2 ps of
-hold and keep 1 ps of setup, since its timing (both corners in one session,
-one reference register for both) read clean run 3's worst hold 1 ps and
-worst setup 0.4 ps better than a one-corner timing of sign-off's kind. When
-a short hold path has no data cell left to swap, the stage swaps the
-capture register's leaf buffer one threshold faster if setup and the other
-endpoints keep their margins: on clean run 3's database
-``port_clock_delay33`` to SLVT took the copy from +0.45 to +2.74 ps.
+FF but 8 ps at SS. A threshold step up of a data cell on these paths costs
+3 to 4 ps of setup at SS for each ps of hold at FF.
+
+The ECO stage therefore times the endpoints within 20 ps of failing one
+corner a session first, as sign-off does (``eco_reference.tcl``): with both
+corners in one session the SDC helper counts the port budgets from one
+reference register for both corners, which on clean run 4's database lay
+1.6 ps later at FF than the fast corner's own, and the stage read hold on
+``pix_ready``'s paths up to 2.5 ps better than sign-off. Each endpoint is
+held to the margins as the one-corner sessions read it: 1 ps of hold at FF
+and 1 ps of setup at SS. A swap into or out of a cell whose timing arcs
+differ between the two corners' libraries (the fast corner's RVT XNOR2,
+XOR2 and HAxp5, of a later release of the kit's library) is judged with
+1 ps less hold gain, since the two-corner session times it through the slow
+corner's arcs. After the hold swaps and the capture leaf swaps, a balance
+step tries each cell on the worst hold and setup paths, and their capture
+leaf buffers, one threshold up and down, and keeps the step that most
+raises the lesser of the two slacks less their margins: on clean run 4's
+database it put four head select flops on SLVT (a shorter setup time at SS
+for little hold at FF) and met every copy (run record Top route 9 ECO B).
 
 Stall loop
 ~~~~~~~~~~
