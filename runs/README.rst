@@ -49,3 +49,5 @@ own clock buffers, and the resizer's design and timing repair.
    "cras_tile route 9 (clean run 4)", "GDS, sign-off", 1.1, 0.0, 15.7, 0, 0, "", "2,947 / 138 / 1,013", release_4.rst
    "cras_top route 9 (clean run 4)", "GDS, sign-off", 0.25, 0.0, -0.52, 0, 0, 7830.5, "17,038 / 789 / 3,596", release_4.rst
    "cras_top route 9 ECO B (scratch: one-corner reference, arc penalty, balance)", "GDS, sign-off", 1.37, 0.0, 1.24, 0, 0, 7830.5, "17,038 / 789 / 3,596", cras_top_route_9_eco.rst
+   "cras_tile route 10 (clean run 5)", "GDS, sign-off", 1.1, 0.0, 15.7, 0, 0, "", "2,947 / 138 / 1,013", release_5.rst
+   "cras_top route 10 (clean run 5)", "GDS, sign-off", 1.43, 0.0, 1.22, 0, 0, 7830.7, "17,041 / 789 / 3,596", release_5.rst
