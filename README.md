@@ -18,6 +18,52 @@ outlined, the SRAM macros filled by type, and the clock nets of `clk` and
 `axi_clk` over the dimmed signal routing, yellow up to the last buffer level
 and green from there to the registers, SRAMs and tiles.*
 
+## Clean run 5
+
+A fifth `make -k -j2 signoff` ran from a fresh clone of commit f1e47d1 with
+an empty `build/` (run record Clean run 5). It took in the ECO stage's
+changes (run record Top route 9 ECO B): the stage times the endpoints near
+failing one corner a session first, as sign-off does, and holds each to its
+margin as those sessions read it; swaps through the fast corner's RVT XNOR2,
+XOR2 and HAxp5, whose timing arcs differ from the slow corner's, are judged
+with a 1 ps penalty; and a balance step trades the last ps between hold at
+FF and setup at SS on `pix_ready`'s paths.
+
+**Status: both levels are signed off from this one run; two of the
+project's own checks still fail, so the closure targets are not all met.**
+`cras_tile` ends SIGNOFF PASS (27 passed) and `cras_top` ends SIGNOFF PASS
+(29 passed), with setup +1.43 ps at SS and hold +1.22 ps at FF, both on
+`pix_ready` to head select copies. The make target built the hand-off set
+from this run (`handoff check: 0 failed`). No `signoff run --release` was
+run on it. Of the own checks, scan shift (tile 8 of 8 chains, top 17 of 17),
+the reset simulation, the floorplan check and the SLVT share pass; flat
+timing (-36 ps setup at SS on the broadcast, -9 ps hold at FF on
+`pix_ready`) and hierarchy skew (245.7 ps at SS, 144.3 ps at FF) fail and
+stay in `signoff/pending`; the top's clock is still the tree
+builder's. The hand-off set of Release 1.0 stays the one handed over.
+
+![cras_top after routing, clean run 5](doc/images/cras_top_clock_run5.png)
+
+*`cras_top` of clean run 5 ("cras_top route 10"), drawn by
+`scripts/top_picture.tcl` from the run's final database, with the key of
+the release picture above. The clock is still the tree builder's, so no
+trunk shows.*
+
+| target | specification | clean run 5 (f1e47d1) |
+|---|---|---|
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 passed (cras_tile route 10) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 passed (cras_top route 10) |
+| clock, tile | 1.0 GHz at SS | setup +1.1 ps at SS, hold +15.7 ps at FF |
+| clock, top | 1.0 GHz at SS | setup +1.43 ps at SS, hold +1.22 ps at FF, +12.8 ps at TT |
+| port skew, top | 50 ps (`clk`), 100 ps (`axi_clk`) | every port skew item passes |
+| clock pin slew, top | 60 ps at TT | 46.3 ps worst, every clock item passes |
+| slew | 320 ps | every electrical item passes |
+| stall loop, final report | met | +67.8 ps |
+| die area, top | at most 125,200 um2 | 124,834.1 um2 |
+| IR drop, power, top | 2.5%; none | 1.52%; 281.7 mW |
+| buffers, top | none | 17,041 hold, 789 clock, 3,596 repair |
+| own checks | pass | scan shift tile 8 of 8 chains, top 17 of 17; reset simulation, floorplan and SLVT (1.06%) pass; flat timing fails (-36 ps setup at SS on 11 endpoints, broadcast -36 ps, stall loop +39 ps; -9 ps hold at FF on 13 endpoints); hierarchy skew fails (245.7 ps at SS, 144.3 ps at FF; tile clock pins 37.2 ps) |
+
 ## Clean run 4
 
 A fourth `make -k -j2 signoff` ran from a fresh clone of commit df12b98 with
@@ -176,7 +222,7 @@ the tree builder's (clock trees 4 and 5 in `runs/`). Each miss stands in
 `signoff/pending` with its cause. RTL freeze is declared at commit 39b6c64
 (specification, RTL freeze), with two changes since, both in the output FIFO
 (the second after this release). `signoff/pending` now describes clean
-run 4.
+run 5.
 
 ## Targets and results
 
