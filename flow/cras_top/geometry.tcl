@@ -175,3 +175,22 @@ proc cras::array_centre_x {} {
   lassign [cras::master_size cras_tile] width
   return [expr {([cras::tile_origin_x 0] + [cras::tile_origin_x 3] + $width) / 2.0}]
 }
+
+# CLOCK REGIONS
+# Each tap of the top's clock serves the cells between the centres of the
+# channels on either side: 0 is the head, 1 to 4 the tile columns, 5 the east
+# strip.
+proc cras::clock_region {x} {
+  lassign [cras::master_size cras_tile] width
+  set half_channel [expr {[cras::setting CRAS_TILE_CHANNEL] / 2.0}]
+  set region 0
+  for {set column 0} {$column < 4} {incr column} {
+    if {$x >= [cras::tile_origin_x $column] - $half_channel} {
+      set region [expr {$column + 1}]
+    }
+  }
+  if {$x >= [cras::tile_origin_x 3] + $width + $half_channel} {
+    set region 5
+  }
+  return $region
+}
