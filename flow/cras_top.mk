@@ -109,8 +109,7 @@ TOP_BACK_ORFS = $(TOP_ORFS) CRAS_TILE_VIEWS=$(CURDIR)/$(TOP_FINAL_TILE_VIEWS) \
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/pins.inputs FORCE
 	$(call content_stamp, cat $< flow/cras_top/pre_cts.tcl flow/cras_top/post_cts.tcl flow/cras_top/report_timing.tcl \
 	  flow/cras_top/repair_place.tcl flow/scripts/clone_clock_gates.tcl flow/scripts/early_flags.tcl \
-	  flow/cras_top/balance_clocks.tcl flow/cras_top/clock_reach.tcl flow/cras_top/layer_rc_estimate.tcl \
-	  flow/cras_top/clock_trunk.tcl flow/cras_top/tap_delays.tcl \
+	  flow/cras_top/clock_structure.tcl flow/cras_top/clock_pads.tcl flow/cras_top/layer_rc_estimate.tcl \
 	  constraints/cras_top_flow.sdc; \
 	  cat $(TOP_FINAL_TILE_VIEWS)/cras_tile_slow.lib $(TOP_FINAL_TILE_VIEWS)/cras_tile_fast.lib 2> /dev/null; \
 	  $(call top_config_section,PLACEMENT CLOCK TREE))

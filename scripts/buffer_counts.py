@@ -4,13 +4,13 @@ import sys
 from collections import Counter
 
 # KINDS BY INSTANCE NAME
-# The clock tree builder names its buffers clkbuf* and delaybuf*; our own
-# clock scripts name theirs *clock_delay*, axi_clk_delay*,
-# clock_reach_buffer* and clock_slew_buffer*. Hold repair writes hold<N>;
-# every other repair name is a design or timing repair.
+# The clock tree builder names its buffers clkbuf* and delaybuf*; the top's
+# clock structure names its cells clock_* and axi_clock_*, and the global
+# route's slew repair clock_slew_buffer*. Hold repair writes hold<N>; every
+# other repair name is a design or timing repair.
 KINDS = [
     ("hold", re.compile(r"hold\d+$")),
-    ("clock", re.compile(r"(clkbuf|delaybuf|clkload).*|.*clock_delay\d*|axi_clk_delay\d+|clock_reach_buffer\d+|clock_slew_buffer\d+")),
+    ("clock", re.compile(r"(clkbuf|delaybuf|clkload).*|(axi_)?clock_(rise|branch|tap|level|gates|leaf|pad)\w*|clock_slew_buffer\d+")),
     ("repair", re.compile(r"(place|rebuffer|wire|input|output|load_slew|clone|max_length|split|fanout)\d+")),
 ]
 BUFFER = re.compile(r"(BUF|HB)")

@@ -162,7 +162,13 @@ def top_pin_sides(design):
             good = edge == "north" and box[2] <= head_east
         elif re.match(r"(scan_|test_mode)", name):
             good = edge == "west" and box[3] <= centre_y
-        elif re.match(r"(seg_|clk$|axi_clk$|rst_n$|axi_rst_n$)", name):
+        elif name in ("clk", "axi_clk"):
+            south = sorted(design.box(inst.getBBox()) for inst in tiles(design)
+                           if design.box(inst.getBBox())[1] < centre_y)
+            pin_x = (box[0] + box[2]) / 2
+            good = (edge == "south" and len(south) == 4
+                    and south[1][2] <= pin_x <= south[2][0])
+        elif re.match(r"(seg_|rst_n$|axi_rst_n$)", name):
             good = edge == "west"
         else:
             good = False

@@ -89,36 +89,46 @@ export PRE_CTS_TCL = $(CRAS_TOP_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(CRAS_TOP_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CRAS_TOP_SDC = $(SDC_FILE)
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Most sinks a clock gate keeps before it is cloned (pre_cts.tcl).
+# Most sinks a clock gate keeps before it is cloned, and the span of a copy's
+# sinks in um (clone_clock_gates.tcl).
 export CRAS_GATE_SINKS = 40
-# The stall's flag flops, clocked beside the clock gates (post_cts.tcl).
+export CRAS_GATE_SPAN = 20
+# The stall's flag flops, clocked beside the clock gates (early_flags.tcl).
 export CRAS_EARLY_FLAGS = u_bcast.input_empty$$_* u_head.u_subdiv.drain_full$$_*
-# Tile clock pins end within this window below the registers' mean arrival
-# less the tile's insertion delay at slow (balance_clocks.tcl), which the make
-# targets pass as CRAS_TILE_INSERTION_PS from the tile's views.
-export CRAS_TILE_CLOCK_WINDOW = 10
-# Port registers are held within this window of the registers' mean
-# arrival at the slow corner with placement parasitics, where the release
-# run's tree read its port registers about 20 ps later than sign-off did; a
-# late one behind a clock gate lifts the gate one level if the net it joins
-# keeps fewer loads than the limit and the gate's enable keeps the margin
-# (balance_clocks.tcl, PORT REGISTERS).
-export CRAS_PORT_WINDOW = 25
-export CRAS_GATE_UPPER_LOADS = 8
-export CRAS_GATE_ENABLE_MARGIN = 40
-# Register clock pins further than this from their leaf (um) get a buffer
-# beside them (clock_reach.tcl); port registers on clk only beyond the first.
-export CRAS_CLOCK_REACH = 65
-export CRAS_CLOCK_REACH_INNER = 45
-export CRAS_CLOCK_REACH_BUFFER = BUFx4_ASAP7_75t_L
 # Most loads a data net keeps from the tree on (post_cts.tcl).
 export CRAS_MAX_FANOUT = 48
-# The scripted trunk along the spine (clock_trunk.tcl, tap_delays.tcl) is off:
-# see the run record Top clock tree 5.
-export CRAS_CLOCK_TRUNK ?= 0
+# The clock structure (clock_structure.tcl): repeaters at most this far apart
+# on the rise and the branches, and the cells of each level.
 export CRAS_TRUNK_SPACING = 100
-export CRAS_TAP_WINDOW = 5
+export CRAS_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
+export CRAS_MACRO_HALO = $(MACRO_ROWS_HALO_Y)
+export CRAS_LEVEL_BUFFER = BUFx12_ASAP7_75t_L
+export CRAS_LEVEL_FANOUT = 8
+export CRAS_LEVEL_SPAN = 60
+export CRAS_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+export CRAS_LEAF_SINKS = 32
+export CRAS_LEAF_SPAN = 20
+export CRAS_SRAM_LEAF_BUFFER = BUFx16f_ASAP7_75t_L
+export CRAS_GATE_COPY_CELL = ICGx6p67DC_ASAP7_75t_L
+# The tree builder finds only the ports' nets, each with one sink, and builds
+# nothing.
+export CTS_ARGS = -clk_nets {clk axi_clk}
+# Pads and trim (clock_pads.tcl). Every region is padded to the latest end at
+# the slow corner, a tile's being its clock pin's arrival plus its insertion
+# in context: the views' figure, which the make targets pass as
+# CRAS_TILE_INSERTION_PS, and the flat check's 10.6 ps more at SS. Buffers and
+# gate copies are then sized towards that end, one size a round, and one at
+# its smallest size that is still early takes a pad.
+export CRAS_TILE_CONTEXT_PS = 10.6
+export CRAS_PAD_BUFFER = BUFx4_ASAP7_75t_L
+export CRAS_PAD_WINDOW = 10
+export CRAS_CLOCK_WINDOW = 3
+export CRAS_TRIM_ROUNDS = 4
+export CRAS_LEAF_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CRAS_GATE_SIZES = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L \
+  ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 # Layer RC of the estimates from the tree on: the extraction rules' values
 # where the platform's read the long M2 nets too slow.
 export LAYER_PARASITICS_FILE = $(CRAS_TOP_SCRIPTS)/layer_rc_estimate.tcl

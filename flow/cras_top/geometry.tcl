@@ -32,6 +32,10 @@ proc cras::master_size {name} {
 }
 
 proc cras::site {} {
+  if {![info exists ::env(PLACE_SITE)]} {
+    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+    return [list [cras::um [$site getWidth]] [cras::um [$site getHeight]]]
+  }
   foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} {

@@ -14,11 +14,18 @@ lassign [cras::core] core_x0 core_y0 core_x1 core_y1
 set spine_y [cras::spine_centre_y]
 set corner 10.0
 
+# SOUTH EDGE
+# The clocks enter in the channel between tile columns 1 and 2, below the
+# root of their trunk on the spine's centre line.
+set root_x [cras::array_centre_x]
+set_io_pin_constraint -pin_names [port_names {clk axi_clk}] \
+  -region [format "bottom:%.2f-%.2f" [expr {$root_x - 2}] [expr {$root_x + 2}]]
+
 # WEST EDGE
-# Clocks and resets enter on the spine's centre line, where their trees start
-# towards the tile array. The segment input takes the northern half and the
-# test ports the southern half.
-set_io_pin_constraint -pin_names [port_names {clk axi_clk rst_n axi_rst_n}] \
+# The resets enter on the spine's centre line, where their synchronizers sit
+# in the head. The segment input takes the northern half and the test ports
+# the southern half.
+set_io_pin_constraint -pin_names [port_names {rst_n axi_rst_n}] \
   -region [format "left:%.2f-%.2f" [expr {$spine_y - 3}] [expr {$spine_y + 3}]]
 set_io_pin_constraint -pin_names [port_names {seg_valid seg_data[*] seg_ready}] \
   -region [format "left:%.2f-%.2f" [expr {$spine_y + 5}] [expr {$die_height - $corner}]]

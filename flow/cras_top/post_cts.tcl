@@ -1,15 +1,6 @@
-# The SRAMs stay on the tree builder's macro tree with the tiles' clock pins,
-# which clocks them about one tile insertion before the registers around them.
-# Their inputs then have hold to spare and their outputs a cycle that starts
-# early. Hung on the register tree's leaves instead, they were clocked up to
-# 390 ps after the registers, and hold repair ran out of buffers.
-
-# FLAG FLOPS
-source $::env(SHARED_SCRIPTS)/early_flags.tcl
-
 # CLOCK ARRIVALS
-# The tiles' clock pins, started early by the tiles' insertion, and the SRAMs'
-# clock pins against the mean arrival at the top's registers, before repair.
+# The tiles' and the SRAMs' clock pins against the mean arrival at the top's
+# registers, before repair.
 set ::clock_tree_built 1
 read_sdc $::env(CRAS_TOP_SDC)
 estimate_parasitics -placement
@@ -32,15 +23,6 @@ utl::info FLW 945 [format "post_cts: registers' mean arrival %.1f ps at slow, %.
   [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 utl::info FLW 946 "post_cts: tile clock pins [arrival_range $tile_clock_pins]"
 utl::info FLW 947 "post_cts: SRAM clock pins [arrival_range $sram_clock_pins]"
-if { [info exists ::env(CRAS_CLOCK_TRUNK)] && $::env(CRAS_CLOCK_TRUNK) } {
-  source $::env(CRAS_TOP_SCRIPTS)/tap_delays.tcl
-}
-source $::env(CRAS_TOP_SCRIPTS)/balance_clocks.tcl
-source $::env(CRAS_TOP_SCRIPTS)/clock_reach.tcl
-utl::info FLW 946 "post_cts: tile clock pins [arrival_range $tile_clock_pins]"
-foreach pin $sram_clock_pins {
-  puts [format "SRAM clock %-40s %s" [get_full_name $pin] [arrival_range [list $pin]]]
-}
 
 # REPAIR
 # Port budgets follow the clock tree, so the constraints are read again once

@@ -15,10 +15,8 @@ proc sink_location { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# A copy's sinks also stay within CRAS_GATE_SPAN um where that is set.
 proc bisect { sinks limit } {
-  if { [llength $sinks] <= $limit } {
-    return [list $sinks]
-  }
   set points {}
   foreach sink $sinks {
     lappend points [concat [list $sink] [sink_location $sink]]
@@ -27,12 +25,19 @@ proc bisect { sinks limit } {
   set ys [lmap point $points { lindex $point 2 }]
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set span 1e18
+  if { [info exists ::env(CRAS_GATE_SPAN)] } {
+    set span [expr { $::env(CRAS_GATE_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  }
+  if { [llength $sinks] <= $limit && max($width, $height) <= $span || [llength $sinks] < 2 } {
+    return [list $sinks]
+  }
   set axis [expr { $width >= $height ? 1 : 2 }]
   set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 0 }]
 
   # Halves in whole groups, so that no copy is left with a few sinks.
-  set groups [expr { ([llength $sinks] + $limit - 1) / $limit }]
-  set first [expr { ($groups / 2) * [llength $sinks] / $groups }]
+  set groups [expr { max(2, ([llength $sinks] + $limit - 1) / $limit) }]
+  set first [expr { max(1, ($groups / 2) * [llength $sinks] / $groups) }]
   return [concat [bisect [lrange $sorted 0 [expr { $first - 1 }]] $limit] \
             [bisect [lrange $sorted $first end] $limit]]
 }
@@ -65,11 +70,10 @@ foreach gate $gates {
       lappend sinks $iterm
     }
   }
-  if { [llength $sinks] <= $group_limit } {
+  set groups [bisect $sinks $group_limit]
+  if { [llength $groups] == 1 } {
     continue
   }
-
-  set groups [bisect $sinks $group_limit]
   $gate setLocation {*}[centre [lindex $groups 0]]
   set index 0
   foreach group [lrange $groups 1 end] {
