@@ -9,6 +9,11 @@ final netlist by ``scripts/buffer_counts.py``, by the names that each step
 gives its instances: ``hold<N>`` from hold repair, the tree builder's and our
 own clock buffers, and the resizer's design and timing repair.
 
+The release run, which built Release 1.0, and clean runs 2 to 5 are each one
+``make signoff`` from a clean clone. Their records (``release_1.rst`` to
+``release_5.rst``) also hold the top's layout picture of the run and its
+figures against the specification.
+
 .. csv-table::
    :header: "Run", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold WNS (ps)", "Overflow", "DRC", "Area (um2)", "Buffers (hold / clock / repair)", "Record"
    :widths: 18, 12, 8, 10, 8, 8, 6, 10, 12, 20

@@ -7,10 +7,10 @@ Both clone the stage clock gates before the tree; route 5 also clocks the
 hazard flag flop beside its nearest clock gate. Each ran on 4 threads beside
 other runs, the detailed route in 28 to 31 minutes.
 
-The first attempt of this session, without clones, stopped at the global
-route floor. Its stall path showed why: the stall arrives 670 ps after the
-registers' mean clock (304 ps), and the enable of the product stage's gate,
-whose clock arrives at 105 ps, must be set up before the gate's next edge. ::
+An earlier attempt without clones stopped at the global route floor. Its
+stall path showed why: the stall arrives 670 ps after the registers' mean
+clock (304 ps), and the enable of the product stage's gate, whose clock
+arrives at 105 ps, must be set up before the gate's next edge. ::
 
     [INFO FLW-0921] 5_1_grt: setup WNS -25.6 ps TNS -62.8 ps at slow, stall path slack -25.6 ps, hold WNS 20.0 ps TNS 0.0 ps at fast
                       304.1  304.1   clock network delay (propagated)

@@ -6,8 +6,8 @@ placement 2 with three RTL changes: the drain registers the output FIFO's
 credit return (``credit_return`` in ``cras_drain``) and ``OUT_FIFO_DEPTH`` is
 13 to cover the longer round trip, the segment input takes ``FLAT_TOL`` with
 each record, and the drain decodes accumulator codes up to 0x8FFF as positive.
-The tile view came from the tile's placed database of the same session
-(ideal clocks inside the tile). ``make top-report`` ran on 4 threads. ::
+The tile view came from the tile's placed database (ideal clocks inside the
+tile). ``make top-report`` ran on 4 threads. ::
 
     [INFO FLW-0911] scan_stitch: 7921 core flops in chains 0 to 15, 60 axi_clk flops in chain 16
     [INFO RSZ-0099] Repairing 19 out of 19 (100.00%) violating endpoints...

@@ -6,7 +6,7 @@ with the FIFO's output register on an enable) through the clock tree, global
 and detailed routing to GDS, reading the tile's final views of route 5. It is
 a first pass: the make targets' global-route floors were lowered to -200 and
 -60 ps on the command line so that the run went on to GDS with its misses.
-The top's own sign-off was not run in this session.
+The top's sign-off ran afterwards, at commit 62876a8 (below).
 
 Clock tree
 ----------

@@ -104,18 +104,18 @@ on ``pix_ready``::
 The eight head select copies, hold at FF and setup at SS on their
 ``pix_ready`` paths from the sign-off's reports (ps):
 
-====== ============ ============= =====
-copy   hold at FF   setup at SS   sum
-====== ============ ============= =====
-``[3]`` -0.32       +7.85         7.5
-``[6]`` -0.27       +2.71         2.4
-``[2]`` +0.07       +1.97         2.0
-``[5]`` +0.38       +1.45         1.8
-``[0]`` +1.11       +2.52         3.6
-``[1]`` +1.81       +4.24         6.1
-``[4]`` +12.53      +12.16        24.7
-``[7]`` +13.40      +11.20        24.6
-====== ============ ============= =====
+======= ============ ============= =====
+copy    hold at FF   setup at SS   sum
+======= ============ ============= =====
+``[3]``  -0.32       +7.85         7.5
+``[6]``  -0.27       +2.71         2.4
+``[2]``  +0.07       +1.97         2.0
+``[5]``  +0.38       +1.45         1.8
+``[0]``  +1.11       +2.52         3.6
+``[1]``  +1.81       +4.24         6.1
+``[4]``  +12.53      +12.16        24.7
+``[7]``  +13.40      +11.20        24.6
+======= ============ ============= =====
 
 The ECO stage read every one of these holds at 2.0 ps or more: 2.3 ps
 better than the sign-off for ``[3]``. Moving a copy's clock trades hold at

@@ -141,3 +141,33 @@ hierarchy skew fell at FF (187.7 to 143.8 ps) and stayed at SS (246.8 to
 240.6 ps); the tile clock pins spread wider (31.5 to 34.3 ps).
 
 Not done in this run: the top's hand-off set, and ``signoff run --release``.
+
+Layout of the top
+-----------------
+
+.. figure:: ../doc/images/cras_top_clock_run2.png
+   :width: 100%
+
+   ``cras_top`` of clean run 2 ("cras_top route 5", commit c9e407a),
+   drawn by ``scripts/top_picture.tcl`` from the run's final database with
+   the key of the release run's picture (run record Release run). The clock
+   is still the tree builder's, so no trunk shows.
+
+Against the specification
+-------------------------
+
+.. csv-table::
+   :header: "target", "specification", "clean run 2 (c9e407a)"
+   :widths: 18, 22, 60
+
+   "sign-off, tile", "SIGNOFF PASS", "SIGNOFF PASS, 27 passed (cras_tile route 7)"
+   "sign-off, top", "SIGNOFF PASS", "SIGNOFF FAIL: slack, electrical; clocks open (cras_top route 5)"
+   "clock, top", "1.0 GHz at SS", "setup +3.4 ps at SS; hold +0.04 ps at FF, -2.7 ps at TT"
+   "port skew, top", "50 ps", "48.5 ps, none over"
+   "clock pin slew, top", "60 ps at TT", "115.0 ps on 3 of 7,991 pins (``axi_clk`` reset synchronizer)"
+   "slew", "320 ps", "329 ps at FF on 24 pins, SS and TT met"
+   "stall loop, final report", "met", "+88.5 ps"
+   "die area, top", "at most 125,200 um2", "124,834.1 um2"
+   "IR drop, power, top", "2.5%; none", "1.52%; 281.7 mW"
+   "buffers, top", "none", "16,851 hold, 770 clock, 3,180 repair"
+   "own checks (by hand on the run's build)", "pass", "scan shift (tile 8 of 8, top 17 of 17), reset simulation, floorplan and SLVT (1.08%) pass; flat timing fails (-12 ps setup at SS and -11 ps hold at FF, both on the pixel port; stall loop +61 ps, broadcast +15 ps); hierarchy skew fails (240.6 ps at SS, 143.8 ps at FF; tile clock pins 34.3 ps)"

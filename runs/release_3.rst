@@ -130,3 +130,37 @@ The SE pin of ``bank_row[343]`` is on ``net9621``, driven by
 fan-out limit of this run is the first suspect, since it rebuffered the
 ``scan_en`` tree; it stays a listed miss until diagnosed.
 
+Commit 252b1cd later found the cause: ``scan_en`` reaches these flops
+through 70 buffers, past the tracer's bound of 64, and with the new trace
+this run's own simulation log passes 17 of 17 (run record Clean run 4).
+
+Layout of the top
+-----------------
+
+.. figure:: ../doc/images/cras_top_clock_run3.png
+   :width: 100%
+
+   ``cras_top`` of clean run 3 ("cras_top route 7", commit 933d1bd),
+   drawn by ``scripts/top_picture.tcl`` from the run's final database with
+   the key of the release run's picture (run record Release run). The clock
+   is still the tree builder's, so no trunk shows.
+
+Against the specification
+-------------------------
+
+.. csv-table::
+   :header: "target", "specification", "clean run 3 (933d1bd)"
+   :widths: 18, 22, 60
+
+   "sign-off, tile", "SIGNOFF PASS", "SIGNOFF PASS, 27 passed (cras_tile route 8)"
+   "sign-off, top", "SIGNOFF PASS", "SIGNOFF FAIL: slack, clocks (cras_top route 7)"
+   "clock, tile", "1.0 GHz at SS", "setup +1.1 ps at SS, hold +15.7 ps at FF"
+   "clock, top", "1.0 GHz at SS", "setup +1.6 ps at SS; hold -0.86 ps at FF (2 endpoints, ``pix_ready``), +11.8 ps at TT"
+   "port skew, top", "50 ps (``clk``), 100 ps (``axi_clk``)", "every port skew item passes"
+   "clock pin slew, top", "60 ps at TT", "72.9 ps on 3 of 7,991 pins (one output-FIFO leaf)"
+   "slew", "320 ps", "276 ps worst (SS), none over"
+   "stall loop, final report", "met", "+67.0 ps"
+   "die area, top", "at most 125,200 um2", "124,834.1 um2"
+   "IR drop, power, top", "2.5%; none", "1.53%; 281.7 mW"
+   "buffers, top", "none", "17,038 hold, 787 clock, 3,596 repair"
+   "own checks", "pass", "scan shift tile 8 of 8 chains; top 14 of 17 (chains 13 to 15: SE not traced to ``scan_en``, new in this run, not diagnosed); reset simulation, floorplan and SLVT (1.05%) pass; flat timing fails (-31 ps setup at SS, broadcast -31 ps, stall loop +38 ps; -10 ps hold at FF); hierarchy skew fails (246.3 ps at SS, 141.4 ps at FF; tile clock pins 38.6 ps)"

@@ -20,7 +20,9 @@ Changes against clean run 3 (commit 933d1bd)
   number of buffers (commit 252b1cd).
 * ``clock_slew_grt.tcl``: register clock pins over 52 ps at TT on the global
   route's estimate get a leaf buffer, with an incremental global route
-  (commit 2101e70; run record Top route 8).
+  (commit 2101e70; run record Top route 8). The check is made on the global
+  route because the global router routes leaf clock nets as signals on M2
+  and M3.
 * ``eco.tcl``: hold swaps aim at 2 ps, setup swaps at 1 ps, and a capture
   leaf may be swapped one threshold faster (commits 2101e70, df12b98).
 * ``signoff/pending``: the top's clock and slack rows taken out ahead of the
@@ -83,18 +85,18 @@ The top's miss
 Hold at FF and setup at SS on ``pix_ready``'s paths to the eight head
 select copies, from this run's sign-off reports (ps):
 
-====== ============ ============= =====
-copy   hold at FF   setup at SS   sum
-====== ============ ============= =====
-``[3]`` -0.52       +7.15         6.6
-``[5]`` -0.00       +4.58         4.6
-``[2]`` +0.55       +0.25         0.8
-``[6]`` +0.89       +0.57         1.5
-``[0]`` +0.88       +1.89         2.8
-``[1]`` +2.30       +2.58         4.9
-``[4]`` +12.50      +11.37        23.9
-``[7]`` +13.35      +10.47        23.8
-====== ============ ============= =====
+======= ============ ============= =====
+copy    hold at FF   setup at SS   sum
+======= ============ ============= =====
+``[3]``  -0.52       +7.15         6.6
+``[5]``  -0.00       +4.58         4.6
+``[2]``  +0.55       +0.25         0.8
+``[6]``  +0.89       +0.57         1.5
+``[0]``  +0.88       +1.89         2.8
+``[1]``  +2.30       +2.58         4.9
+``[4]``  +12.50      +11.37        23.9
+``[7]``  +13.35      +10.47        23.8
+======= ============ ============= =====
 
 The ECO stage read every one of these holds at 2.0 ps or more, up to
 2.5 ps better than the sign-off, and their setup at 1.4 ps or more, up to
@@ -125,7 +127,61 @@ Own checks
     passed: slvt_share          1.06% (tile 0.80%, top's own cells 1.98%)
     passed: floorplan
 
-The top's scan shift passes again with the new trace. Flat timing and
+The top's scan shift passes again with the new trace.
+
+The scan shift check (``scripts/scan_shift.sh``) shifts a pseudo-random
+pattern through every chain of a level's netlist in Icarus Verilog, with the
+kit's cell models and the SRAM models in ``tb/models/``. Each chain is first
+traced in the netlist from its ``scan_in`` port through the SI and QN pins of
+its scan flops, buffers and inverters and, at the top, through the tiles' own
+chains to its ``scan_out`` port, and every SE pin must be driven from
+``scan_en``. All chains then shift together with ``scan_en`` and
+``test_mode`` high. A chain passes when its output repeats its input delayed
+by exactly its traced length, with the polarity of its flops (SDFH has only
+QN), and shows no X once it has filled. A missing netlist, a parse or compile
+error, or a simulation that stops early fails every chain of its level. A
+chain with one SI moved, or a flop whose SE was tied low, fails it.
+
+From this run on, the trace follows the enable through any number of buffers
+and inverters. The fan-out repair strings ``scan_en`` through up to 70 of
+them on its way to some flops, and the earlier bound of 64 failed three
+chains of clean run 3 whose simulation shifted correctly.
+``tests/scan_trace/run.sh`` (in CI) checks the tracer on an enable 100
+buffers deep, which must trace, and on one from ``test_mode`` and one from a
+loop of buffers, which must both be reported as not on ``scan_en``. The
+tracer before commit 252b1cd fails its first case. The depth is printed as a
+FIGURE line in the check's log. Flat timing and
 hierarchy skew stay in ``signoff/pending``: the tree is the builder's, and
 its spread moves the broadcast's skew and the port budgets of the flat
 check.
+
+Layout of the top
+-----------------
+
+.. figure:: ../doc/images/cras_top_clock_run4.png
+   :width: 100%
+
+   ``cras_top`` of clean run 4 ("cras_top route 9", commit df12b98),
+   drawn by ``scripts/top_picture.tcl`` from the run's final database with
+   the key of the release run's picture (run record Release run). The clock
+   is still the tree builder's, so no trunk shows.
+
+Against the specification
+-------------------------
+
+.. csv-table::
+   :header: "target", "specification", "clean run 4 (df12b98)"
+   :widths: 18, 22, 60
+
+   "sign-off, tile", "SIGNOFF PASS", "SIGNOFF PASS, 27 passed (cras_tile route 9)"
+   "sign-off, top", "SIGNOFF PASS", "SIGNOFF FAIL: slack (cras_top route 9)"
+   "clock, tile", "1.0 GHz at SS", "setup +1.1 ps at SS, hold +15.7 ps at FF"
+   "clock, top", "1.0 GHz at SS", "setup +0.25 ps at SS; hold -0.52 ps at FF (2 endpoints, ``pix_ready``), +15.1 ps at TT"
+   "port skew, top", "50 ps (``clk``), 100 ps (``axi_clk``)", "every port skew item passes"
+   "clock pin slew, top", "60 ps at TT", "45.4 ps worst, every clock item passes"
+   "slew", "320 ps", "every electrical item passes"
+   "stall loop, final report", "met", "+66.5 ps"
+   "die area, top", "at most 125,200 um2", "124,834.1 um2"
+   "IR drop, power, top", "2.5%; none", "1.52%; 281.7 mW"
+   "buffers, top", "none", "17,038 hold, 789 clock, 3,596 repair"
+   "own checks", "pass", "scan shift tile 8 of 8 chains, top 17 of 17; reset simulation, floorplan and SLVT (1.06%) pass; flat timing fails (-38 ps setup at SS on 10 endpoints, broadcast -38 ps, stall loop +38 ps; -10 ps hold at FF); hierarchy skew fails (243.9 ps at SS, 144.5 ps at FF; tile clock pins 37.4 ps)"

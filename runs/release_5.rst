@@ -41,12 +41,28 @@ figures of the ``func`` mode (ns)::
     clock_latency_ns 0.7528  clock_skew_ns 0.2426  port_skew_ns 0.0660 (axi_clk, limit 0.1)
     clock_slew_ps 46.294  ir_drop_pct 1.523  power_mw 281.74  die_area_um2 124834.1
 
+Other figures of the two sign-off reports (``signoff/report.json``):
+
+* port skew at the top 47.0 ps on ``clk`` (at FF, against 50) and 66.0 ps
+  on ``axi_clk`` (at SS, against 100)
+* worst slew 281.5 ps at FF, none over 320 ps
+* IR drop 1.36% on VDD and 1.52% on VSS at the top, 0.42% in the tile (an
+  estimate, since the SRAMs have typical views only)
+* coverage 100% of lines and branches at both levels
+* mutants 30 of 30 and control 20 of 20 in the tile, 29 of 30 (survivor 27)
+  and 20 of 20 at the top
+* 218,828 cells at all levels, and DRC clean on the 257 of 1,281 windows
+  that the top's run samples
+
 Both levels are signed off from one run. Every item of the top passes,
 ``slack`` among them: setup +1.43 ps at SS (``pix_ready`` to
 ``head_select[3]``) and hold +1.22 ps at FF (``pix_ready`` to
 ``head_select[0]``). ``levels`` passes, the tile's own run having judged
 the GDS that the top reads. The make target went on to the hand-off set
-(``handoff check: 0 failed``).
+(``handoff check: 0 failed``). No ``signoff run --release`` was run on this
+build, and the hand-off set of Release 1.0 stays the one handed over. Two
+of the project's own checks fail (below), so the closure targets are not
+all met.
 
 Stages of the top
 -----------------
@@ -89,18 +105,18 @@ The pix_ready paths
 Hold at FF and setup at SS on ``pix_ready``'s paths to the eight head
 select copies, from this run's sign-off (``timing/func/*/sta.tsv``, ps):
 
-====== ============ ============= =====
-copy   hold at FF   setup at SS   sum
-====== ============ ============= =====
-``[0]`` +1.22       +4.13         5.4
-``[6]`` +1.25       +7.44         8.7
-``[2]`` +1.55       +6.75         8.3
-``[5]`` +1.86       +6.08         7.9
-``[3]`` +2.03       +1.43         3.5
-``[1]`` +2.47       +4.65         7.1
-``[4]`` +13.10      +12.90        26.0
-``[7]`` +13.91      +12.15        26.1
-====== ============ ============= =====
+======= ============ ============= =====
+copy    hold at FF   setup at SS   sum
+======= ============ ============= =====
+``[0]``  +1.22       +4.13         5.4
+``[6]``  +1.25       +7.44         8.7
+``[2]``  +1.55       +6.75         8.3
+``[5]``  +1.86       +6.08         7.9
+``[3]``  +2.03       +1.43         3.5
+``[1]``  +2.47       +4.65         7.1
+``[4]``  +13.10      +12.90        26.0
+``[7]``  +13.91      +12.15        26.1
+======= ============ ============= =====
 
 Own checks
 ----------
@@ -124,3 +140,34 @@ by 1.22 ps, up to 9 ps short; the rest of that difference was not read.
 The broadcast misses setup at SS by 36 ps with the tile's capture clock
 35 ps earlier than the top's launch. The tree is still the builder's; the
 scripted trunk of the specification is not built.
+
+Layout of the top
+-----------------
+
+.. figure:: ../doc/images/cras_top_clock_run5.png
+   :width: 100%
+
+   ``cras_top`` of clean run 5 ("cras_top route 10", commit f1e47d1),
+   drawn by ``scripts/top_picture.tcl`` from the run's final database with
+   the key of the release run's picture (run record Release run). The clock
+   is still the tree builder's, so no trunk shows.
+
+Against the specification
+-------------------------
+
+.. csv-table::
+   :header: "target", "specification", "clean run 5 (f1e47d1)"
+   :widths: 18, 22, 60
+
+   "sign-off, tile", "SIGNOFF PASS", "SIGNOFF PASS, 27 passed (cras_tile route 10)"
+   "sign-off, top", "SIGNOFF PASS", "SIGNOFF PASS, 29 passed (cras_top route 10)"
+   "clock, tile", "1.0 GHz at SS", "setup +1.1 ps at SS, hold +15.7 ps at FF"
+   "clock, top", "1.0 GHz at SS", "setup +1.43 ps at SS, hold +1.22 ps at FF, +12.8 ps at TT"
+   "port skew, top", "50 ps (``clk``), 100 ps (``axi_clk``)", "every port skew item passes"
+   "clock pin slew, top", "60 ps at TT", "46.3 ps worst, every clock item passes"
+   "slew", "320 ps", "every electrical item passes"
+   "stall loop, final report", "met", "+67.8 ps"
+   "die area, top", "at most 125,200 um2", "124,834.1 um2"
+   "IR drop, power, top", "2.5%; none", "1.52%; 281.7 mW"
+   "buffers, top", "none", "17,041 hold, 789 clock, 3,596 repair"
+   "own checks", "pass", "scan shift tile 8 of 8 chains, top 17 of 17; reset simulation, floorplan and SLVT (1.06%) pass; flat timing fails (-36 ps setup at SS on 11 endpoints, broadcast -36 ps, stall loop +39 ps; -9 ps hold at FF on 13 endpoints); hierarchy skew fails (245.7 ps at SS, 144.3 ps at FF; tile clock pins 37.2 ps)"

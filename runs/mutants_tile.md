@@ -44,11 +44,11 @@ We ran the top bench binary that the release run built (`mutants/bench0/obj/benc
 | 19 | `test=rows` |
 | 2, 12, 14 | none |
 
-Without a mutant, `rows` and `degenerate` pass, in 0.18 s and 0.20 s of wall time. Adding `+test=rows` and `+test=degenerate` to the bench runs in designs/cras_tile.json would give 27 of 30 (90%) at the release. That file is outside this change, so the lead has to make that edit. We did not run a release with it.
+Without a mutant, `rows` and `degenerate` pass, in 0.18 s and 0.20 s of wall time. Commit 50fcadc added `+test=rows` and `+test=degenerate` to the bench runs in designs/cras_tile.json, after the runs below, which gives 27 of 30 (90%) at a release. The tile's `signoff run --release` at that commit passed (run record Release run), and the tile's sign-off in clean run 5 notes `all: 90.0% by the design's own bench alone, which is what binds at a release`.
 
 ## Runs
 
-`signoff run signoff/cras_tile.toml --only lock,design,bench,mutants,coverage --out build/tmut_h/so -j 4`, after the changes. `--only` cannot be combined with `--release` (`SIGNOFF ERROR: a release runs every check: drop --only`), so the release was run in full with `--out build/tmut_h/so_rel -j 4` before the changes. None of the changes touches the RTL, the benches or their cases.
+`signoff run signoff/cras_tile.toml --only lock,design,bench,mutants,coverage --out build/tmut_h/so -j 4`, with the tile's reset in the interface document and `scripts/queue_reset_proof.py`, before designs/cras_tile.json took the two top runs. `--only` cannot be combined with `--release` (`SIGNOFF ERROR: a release runs every check: drop --only`), so the release was run in full with `--out build/tmut_h/so_rel -j 4` before those changes. Neither of them touches the RTL, the benches or their cases.
 
 ```
 PASS  coverage     3 of 3 items passed, 73 s
@@ -67,6 +67,6 @@ SIGNOFF PARTIAL cras_tile (not signed off): 5 passed; ...
 
 ## Open
 
-- The release bar is still unmet. The release binds only on designs/cras_tile.json, and the fix is there or in tb/cras_tb.sv, not in tests/tile.
+- At a release only the design's own bench in designs/cras_tile.json binds. With the two top runs it catches 27 of 30, one mutant more than the 85% bar needs (26 of 30).
 - Mutants 2, 12 and 14 are caught by no top run. They need a top test whose chords put a boundary product of tile 0 within a few units of the rounding step, like the unit bench's `boundary_steps`.
 - Mutant 99 stays a survivor of the release draw in the tool's own table. The proof above covers it.

@@ -13,7 +13,7 @@ The tool's own proofs (`spread27.log`, `spread100.log`) ran out of time on the f
 
 The description names the net `u_head.u_seg_in.axi_in_reset`, but in the mutated netlist the changed branch of `~axi_reg_rst_n` feeds only `enabled = enable | axi_in_reset` in `cras_subdiv`. The branch into the tolerance mux of `cras_seg_in` is mutant 104, which the bench already caught. `CTRL.ENABLE` resets to 1 at `axi_clk` edge S+3, so the mutant changes only the two `clk` edges between S+2 and S+3. A render tile that waits on `ENABLE` clear starts 2 cycles late and its rows are unchanged. We ran the last sign-off's mutated netlist with our own build of the bench, and the first row came 2 cycles later (edge 10112 against 10110), which no check looked at.
 
-The interface document said only that the core runs "while the AXI domain is in reset" as if `ENABLE` were set. We settled the window in doc/interface.rst (Resets): the core sees the reset at the `clk` edges after `axi_clk` edge S+2 up to the one at R+2, one edge before the ports. A waiting render tile therefore starts exactly as it would after a write of 1 to `ENABLE` taken at edge S+2. The reference model computes rows only and has no timing, so it was not changed.
+The interface document said only that the core runs "while the AXI domain is in reset" as if `ENABLE` were set. The window is now stated in the interface document, section Resets: the core sees the reset at the `clk` edges after `axi_clk` edge S+2 up to the one at R+2, one edge before the ports. A waiting render tile therefore starts exactly as it would after a write of 1 to `ENABLE` taken at edge S+2. The reference model computes rows only and has no timing, so it was not changed.
 
 The check 'ENABLE clear through an AXI reset' in the `axi_reset` run of tb/cras_tb.sv now feeds case small twice with `ENABLE` clear. The first time it releases the render tiles with a write of `ENABLE` and times the first row from the write. The second time it releases them with the AXI reset and requires the same count from edge S+2. On the RTL both counts are 253 cycles, from the default start and from three random starts (`RAND=1..3`). On the last sign-off's mutated netlist the check fails:
 
@@ -64,4 +64,4 @@ The tile level was not run again, because no tile test changed. The model's unit
 
 - Mutant 27 stays a survivor in the tool's output. The argument above covers it. It relies on pieces staying within their chord's x range. The specification states that rule and the model test checks it. The RTL meets it without a clamp (see the note in `cras_split_boundary.sv`), and the bench compares its rows with the model, but that part was not proved.
 - The latency check for mutant 100 compares two releases whose phase against the subdivider's four-context slot counter was not varied.
-- Proposed text for the specification's section Area in a column, to be placed by whoever edits that document: "Where `Xl < B_k < Xr`, `(B_k - Xl) * |s| + 2^15` is below 2^33, because the piece lies within its chord's x range and `|s| * |dx| <= dy * 2^16 + |dx| / 2`. The tile forms it in 40 bits."
+- The specification's section Area in a column does not yet state the bound that this argument rests on. The text for it is: "Where `Xl < B_k < Xr`, `(B_k - Xl) * |s| + 2^15` is below 2^33, because the piece lies within its chord's x range and `|s| * |dx| <= dy * 2^16 + |dx| / 2`. The tile forms it in 40 bits."
