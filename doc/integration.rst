@@ -136,16 +136,16 @@ tile set that is handed over is the one judged inside the top.
 * ``LEVEL_slow.spef``, ``LEVEL_typ.spef`` and ``LEVEL_fast.spef``, from the
   sign-off run's extraction. The kit has one set of extraction rules, so the
   three files hold the same parasitics under three corner names.
-* ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, the constraints by mode. They
-  source the sign-off tool's ``sdc.tcl`` for the clock arrival that the port
-  budgets count from, so an integrator needs that file to read them.
+* ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, the constraints by mode, in
+  standard SDC with some plain Tcl arithmetic. They need no file outside the
+  hand-off set. See Hand-off constraints below.
 
 ``MANIFEST`` lists every file with its size and SHA-256 and names the
 script that wrote it (``scripts/handoff_manifest.py``).
-``scripts/check_handoff.sh`` then reads the top's Liberty by corner in
+``scripts/check_handoff.sh`` then reads every Liberty view by corner in
 OpenSTA and both abstracts in OpenROAD, checks the manifest against the
-files and the order of the insertion delays by corner, and fails on any
-error.
+files and the order of the insertion delays by corner, reads the SDC files
+as described below, and fails on any error.
 
 The timing views are written from the flow's constraints without port
 drivers, so that no arc carries a driving cell's delay. The accumulator,
@@ -153,6 +153,55 @@ stack and edge-list macros are the kit's ``fakeregfile_128x64`` and
 ``fakeram_256x128``, whose views the integrator takes from the kit. Their
 timing rests on the kit's abstract models, so figures that depend on them are
 estimates.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The flow and the sign-off runs read the constraints in ``constraints/``,
+which ask the sign-off tool's ``sdc.tcl`` (``at_mean_arrival``) for the
+clock arrival that every port budget counts from. ``make handoff`` calls
+the same procedure on the final database of each level, in one OpenROAD
+session for each mode and corner set up as the sign-off run's, and writes
+the hand-off SDC files with its results as numbers
+(``scripts/handoff_sdc.py``). Everything else in them is the
+flow's constraints as they are, comments included. Each file also propagates
+the clocks and selects on-chip variation, as the sign-off run does.
+
+A port budget counts from the clock arrival at one register of its clock,
+the one whose arrival is nearest the mean over the clock's registers at the
+corner being timed. The reference register can therefore differ by corner.
+Each file lists the register, the mean, and the register's late and early
+arrival at each corner. A ``-max`` delay is the budget plus the late arrival
+(minus it for an output), and a ``-min`` delay likewise uses the early one,
+which is how the timer treats a budget given against that register as
+reference pin.
+
+* The Tcl variable ``cras_corner`` must be set to ``slow``, ``typ`` or
+  ``fast`` before a file is read, to match the Liberty and SPEF in use. A
+  file read without it stops with an error rather than take a corner's
+  figures by default.
+* The figures belong to the database that was handed over. A new layout
+  needs new files, and ``make handoff`` writes them with the rest of the set.
+* The kit's clock gate views carry a condition on the falling arc of
+  ``ICGx*`` under which OpenSTA passes no clock through a gate whose enable is
+  constant. The sign-off run and the check read copies without that
+  condition. With the views as shipped, the functional mode of clean run 5's
+  set reads the same slacks, but in the shift mode check_setup finds 3,931
+  unconstrained objects in the tile and 10,538 in the top.
+
+The check reads each file at each corner in OpenSTA with the kit's Liberty
+and the hand-off netlist, Liberty and SPEF only. The session starts with a
+cleared environment and with ``/opt/signoff`` hidden behind an empty mount,
+and while the SDC is read, ``source``, ``read_sdc``, ``open``, ``load`` and
+``cd`` fail on any file outside the hand-off folder, and ``exec`` fails
+always. The check
+fails when a file names such a file outside its comments, does not read,
+warns while it is read, or leaves an input, output or endpoint without a
+constraint. An asynchronous reset input bounded only by its
+``set_max_delay`` counts as constrained, as in sign-off. It then times the
+worst setup and hold slack and every path in the sign-off run's reports that
+starts or ends at a port, and fails on a difference of more than 0.1 ps from
+the report.
 
 Floorplan and pins
 ------------------

@@ -51,7 +51,11 @@ puts "netlists: [llength $$physical] physical masters left out of [file tail $$:
 endef
 export handoff_netlists
 
-# level, results, views, sign-off folder
+# The hand-off constraints are the flow's with every clock arrival that the
+# sign-off tool's sdc.tcl computes written out for the final database at each
+# corner (scripts/handoff_sdc.py), so that they read without the tool.
+
+# level, results, views, sign-off folder, Liberty of the level's macros
 define handoff_level
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
 cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
@@ -59,7 +63,7 @@ cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typ.lib $(3)/$(1)_fast.lib $(HANDO
 cp $(4)/parasitics/SS.spef $(HANDOFF)/$(1)/$(1)_slow.spef
 cp $(4)/parasitics/TT.spef $(HANDOFF)/$(1)/$(1)_typ.spef
 cp $(4)/parasitics/FF.spef $(HANDOFF)/$(1)/$(1)_fast.spef
-cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+python3 scripts/handoff_sdc.py $(1) $(2)/6_final.odb $(HANDOFF) $(5)
 printf '%s\n' "$$handoff_netlists" > $(HANDOFF)/logs/$(1)_netlists.tcl
 HANDOFF_ODB=$(2)/6_final.odb HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1) \
   openroad -no_splash -exit $(HANDOFF)/logs/$(1)_netlists.tcl > $(HANDOFF)/logs/$(1)_netlists.log 2>&1 \
@@ -75,11 +79,11 @@ $(HANDOFF)/cras_tile.done: $(TILE_BUILD)/signoff.done $(TILE_BUILD)/views.done
 $(TOP_BUILD)/signoff.ran: $(HANDOFF)/cras_tile.done
 
 $(HANDOFF)/cras_top.done: $(TOP_BUILD)/signoff.done $(TOP_BUILD)/out_views.done
-	$(call handoff_level,cras_top,$(TOP_RESULTS),$(TOP_OUT_VIEWS),$(TOP_BUILD)/signoff)
+	$(call handoff_level,cras_top,$(TOP_RESULTS),$(TOP_OUT_VIEWS),$(TOP_BUILD)/signoff,--lib $(HANDOFF)/cras_tile/cras_tile_CORNER.lib)
 	@touch $@
 
 handoff: $(HANDOFF)/cras_tile.done $(HANDOFF)/cras_top.done
 	python3 scripts/handoff_manifest.py $(HANDOFF) cras_tile cras_top
-	scripts/check_handoff.sh $(HANDOFF)
+	scripts/check_handoff.sh $(HANDOFF) $(dir $(TILE_BUILD))
 
 HELP_TARGETS += signoff own-checks handoff

@@ -1,8 +1,11 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-handoff=${1:?usage: check_handoff.sh HANDOFF_FOLDER}
-tech_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef
+usage="usage: check_handoff.sh HANDOFF_FOLDER BUILD_FOLDER (the one that holds LEVEL/signoff)"
+handoff=$(realpath "${1:?$usage}")
+build=$(realpath "${2:?$usage}")
+platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
+tech_lef=$platform/lef/asap7_tech_1x_201209.lef
 levels="cras_tile cras_top"
 corners="slow typ fast"
 work=$(mktemp -d)
@@ -118,6 +121,234 @@ EOF
     fail "lef: $level not read"
     grep -m 5 -E 'Error|ERROR' "$work/lef.log" | sed 's/^/  /'
   fi
+done
+
+# CONSTRAINTS
+# Each SDC is read at each corner by OpenSTA with the kit's Liberty and the
+# hand-off netlist, Liberty and SPEF only. The session starts with a cleared
+# environment and /opt/signoff hidden behind an empty mount, and while the SDC
+# is read, a command that reaches a file outside the hand-off folder fails.
+# The kit's clock gate views are read without the condition on their falling
+# arc, as the sign-off run reads them. With the condition, OpenSTA passes no
+# clock through a gate whose enable is constant, and in the shift mode the
+# registers behind the gates are left unclocked.
+declare -A kit_corner=([slow]=SS [typ]=TT [fast]=FF)
+for corner in $corners; do
+  mkdir -p "$work/kit_$corner"
+  kit=""
+  for flavour in RVT LVT SLVT; do
+    for part in AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz \
+        SIMPLE_%s_%s_nldm_211120.lib.gz; do
+      kit="$kit $platform/lib/NLDM/asap7sc7p5t_$(printf "$part" "$flavour" "${kit_corner[$corner]}")"
+    done
+    seq=asap7sc7p5t_SEQ_${flavour}_${kit_corner[$corner]}_nldm_220123.lib
+    sed '/when : "(ENA) + (!ENA \* SE)";/d' "$platform/lib/NLDM/$seq" > "$work/kit_$corner/$seq"
+    kit="$kit $work/kit_$corner/$seq"
+  done
+  echo "$kit $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram_256x128.lib" > "$work/kit_$corner.list"
+done
+
+cat > "$work/sdc_session.tcl" << 'EOF'
+proc stop {message} {
+  puts "FAIL $message"
+  exit 1
+}
+set name "$level $mode $corner"
+if {[llength [glob -nocomplain /opt/signoff/*]]} { stop "sdc: $name: the session sees /opt/signoff" }
+
+foreach lib $libs { read_liberty $lib }
+read_verilog $netlist
+link_design $level
+
+# Commands that reach files go through a check while the SDC is read.
+set folder [file normalize $handoff]
+set reached {}
+proc reach {command arguments} {
+  set path [lindex [lsearch -all -inline -not -glob $arguments -*] 0]
+  if {$command eq "exec" || $path eq "" || [string first $::folder/ [file normalize $path]/] != 0} {
+    lappend ::reached "$command $arguments"
+    error "reaches outside the hand-off folder: $command $arguments"
+  }
+  uplevel 2 [list ::checked_$command {*}$arguments]
+}
+set trapped {source open load cd exec read_sdc}
+foreach command $trapped {
+  rename ::$command ::checked_$command
+  proc ::$command {args} "reach $command \$args"
+}
+set cras_corner $corner
+puts "SDC BEGIN"
+set result [catch { uplevel #0 [list checked_read_sdc $sdc] } message]
+puts "SDC END"
+foreach command $trapped {
+  rename ::$command {}
+  rename ::checked_$command ::$command
+}
+foreach call $reached { puts "FAIL sdc: $name reaches a file: $call" }
+if {$result} { stop "sdc: $name not read: $message" }
+if {[llength $reached]} { exit 1 }
+
+sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+puts "SPEF BEGIN"
+read_spef $spef
+puts "SPEF END"
+sta::set_path_divider /
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# UNCONSTRAINED
+with_output_to_variable problems {
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints \
+    -loops -generated_clocks
+}
+# An asynchronous input that a set_max_delay alone bounds has no input delay,
+# and its synchronizer's first flop counts as unconstrained in check_setup.
+# Such a name passes when its worst path is a path delay.
+set section ""
+set bounded {}
+set unbounded {}
+foreach line [split $problems \n] {
+  if {[regexp {^\s*$} $line] || [regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} continue
+  set object [string trim $line]
+  if {[regexp {^input ports? missing set_input_delay$} $section]} {
+    set ends [find_timing_paths -path_delay max -from [get_ports $object] -group_path_count 1]
+  } elseif {[regexp {^unconstrained endpoints?$} $section]} {
+    set target [expr {[llength [get_pins -quiet $object]] ? [get_pins $object] : [get_ports $object]}]
+    set ends [find_timing_paths -path_delay max -to $target -group_path_count 1]
+  } else {
+    lappend unbounded "$section: $object"
+    continue
+  }
+  if {[llength $ends] && ![[lindex $ends 0] is_unconstrained] && [[lindex $ends 0] is_path_delay]} {
+    lappend bounded $object
+  } else {
+    lappend unbounded "$section: $object"
+  }
+}
+if {[llength $bounded]} { puts "sdc: $name bounded by set_max_delay alone: [join $bounded {, }]" }
+if {[llength $unbounded]} {
+  foreach line [lrange $unbounded 0 9] { puts "  $line" }
+  stop "sdc: $name: check_setup finds [llength $unbounded] unconstrained objects"
+}
+
+# SIGN-OFF SLACKS
+# The worst setup and hold slack, and every path in the sign-off reports that
+# starts or ends at a port, are timed again here.
+proc ps {seconds} { format %.2f [expr {$seconds * 1e12}] }
+set compared 0
+set ports 0
+set largest 0.0
+proc compare {side label here slack} {
+  set there [format %.2f [expr {$slack * 1000.0}]]
+  set difference [expr {abs($here - $there)}]
+  set ::largest [expr {max($::largest, $difference)}]
+  incr ::compared
+  puts [format "slack: %s %s %s, %s ps here, %s ps in sign-off" $::name $side $label $here $there]
+  if {$difference > 0.1} { puts "FAIL slack: $::name $side $label differs from sign-off by [format %.2f $difference] ps" }
+}
+foreach {side report} [list max $reports/setup.rpt min $reports/hold.rpt] {
+  if {![file isfile $report]} { stop "slack: $name: no sign-off report $report" }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set blocks [lrange [split [string map [list "\nStartpoint: " \x01] "\n$text"] \x01] 1 end]
+  if {![llength $blocks]} { stop "slack: $name: no path in $report" }
+  set worst ""
+  foreach block $blocks {
+    if {![regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $block -> slack]} {
+      stop "slack: $name: a path in $report has no slack"
+    }
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    if {![regexp {^\S+ \(input port} $block] && ![regexp {Endpoint: \S+\s+\(output port} $block]} continue
+    set start [lindex [split $block] 0]
+    set to ""
+    foreach line [split [lindex [split [string map [list "data arrival time" \x01] $block] \x01] 0] \n] {
+      regexp {[v^] (\S+) \((\S+)\)\s*$} $line -> to kind
+    }
+    if {$to eq ""} { stop "slack: $name: no endpoint pin in a path of $report" }
+    set from [expr {[llength [get_ports -quiet $start]] ? [get_ports $start] : [get_cells $start]}]
+    set target [expr {$kind in {out in} ? [get_ports $to] : [get_pins $to]}]
+    set ends [find_timing_paths -path_delay $side -from $from -to $target -group_path_count 1]
+    if {![llength $ends]} { stop "slack: $name: no path from $start to $to" }
+    compare $side "$start -> $to" [ps [[lindex $ends 0] slack]] $slack
+    incr ports
+  }
+  compare $side worst [ps [sta::worst_slack_cmd $side]] $worst
+}
+if {!$ports} { stop "slack: $name: no port path in the sign-off reports" }
+puts [format "sdc: %s read, no unconstrained endpoint, %d slacks compared, largest difference %.2f ps" \
+  $name $compared $largest]
+EOF
+
+: > "$work/names.log"
+sessions=()
+for level in $levels; do
+  for mode in func shift; do
+    sdc=$handoff/$level/${level}_$mode.sdc
+    [ -s "$sdc" ] || continue
+
+    # Words in the SDC that name a file outside the folder, comments aside.
+    grep -nvE '^\s*#' "$sdc" | grep -E '(^|[:[:space:]"{[;])(/|~|\.\./)|::env|\$env\(' | while read -r line; do
+      echo "FAIL sdc: ${sdc##*/} names a file: $line"
+    done | tee -a "$work/names.log"
+
+    for corner in $corners; do
+      session=${level}_${mode}_$corner
+      libs=$(cat "$work/kit_$corner.list")
+      [ "$level" = cras_top ] && libs="$libs $handoff/cras_tile/cras_tile_$corner.lib"
+      cat > "$work/$session.tcl" << EOF
+set level $level
+set mode $mode
+set corner $corner
+set handoff $handoff
+set libs {$libs}
+set netlist $handoff/$level/$level.v
+set spef $handoff/$level/${level}_$corner.spef
+set sdc $sdc
+set reports $build/$level/signoff/timing/$mode/${kit_corner[$corner]}
+source $work/sdc_session.tcl
+EOF
+      sessions+=("$session")
+    done
+  done
+done
+[ -s "$work/names.log" ] && failed=$((failed + $(wc -l < "$work/names.log")))
+
+# Three sessions at a time, each on one thread.
+run_session() {
+  cd "$work" && env -i PATH=/usr/local/bin:/usr/bin:/bin HOME="$work" \
+    unshare -m sh -c "{ [ ! -d /opt/signoff ] || mount -t tmpfs -o ro none /opt/signoff; } && exec sta -no_splash -exit $1.tcl" \
+    > "$1.log" 2>&1
+  echo $? > "$1.status"
+}
+running=0
+for session in "${sessions[@]}"; do
+  run_session "$session" &
+  running=$((running + 1))
+  if [ $running -ge 3 ]; then
+    wait -n
+    running=$((running - 1))
+  fi
+done
+wait
+# A warning or error while the SDC or the SPEF is read fails the session too.
+for session in "${sessions[@]}"; do
+  log=$work/$session.log
+  grep -E '^(FAIL|sdc:|slack:|  )' "$log"
+  sed -n '/^\(SDC\|SPEF\) BEGIN$/,/^\(SDC\|SPEF\) END$/p' "$log" | grep -E '^(Warning|Error)' > "$work/$session.warnings"
+  if [ -s "$work/$session.warnings" ]; then
+    echo "FAIL sdc: $session: $(wc -l < "$work/$session.warnings") warnings or errors in reading the SDC or SPEF"
+    head -5 "$work/$session.warnings" | sed 's/^/  /'
+  fi
+  status=$(cat "$work/$session.status")
+  if [ "$status" = 0 ] && grep -q '^sdc: .* read,' "$log" && ! grep -q '^FAIL' "$log" && [ ! -s "$work/$session.warnings" ]; then
+    continue
+  fi
+  if ! grep -q '^FAIL' "$log" && [ ! -s "$work/$session.warnings" ]; then
+    echo "FAIL sdc: $session ended without a verdict (exit $status)"
+    tail -5 "$log" | sed 's/^/  /'
+  fi
+  failed=$((failed + 1))
 done
 
 echo "handoff check: $failed failed"
