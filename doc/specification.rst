@@ -940,6 +940,24 @@ AXI4-Lite                      50% of 2 ns  north edge, on ``axi_clk``
 scan                           50% of 10 ns shift mode; 0.2 ns in ``func``
 ============================== ============ ==============================================
 
+The budgets count from the mean clock arrival over the top's own registers,
+at each corner, as the top's sign-off computes it. There the tiles and the
+SRAMs are macros, so the SDC helper averages the top's registers alone, each
+taken midway between its early and late arrival, and counts every budget from
+the register nearest that mean, in one session for each corner. The flat timing
+check counts the top's budgets from the same register at each corner. It
+keeps the clock out of the tiles and the SRAM clock pins while the
+constraints are read, and then times every path of both levels. The tile's
+own budgets belong to its sign-off and do not enter the flat check.
+
+We do not count from the mean over both levels. The tiles' registers are
+19,480 of the 27,431 clock pins in that mean, and they arrive earlier than
+the top's, so it moves with the skew across the hierarchy, which the top's
+ports never see. On clean run 5 it lay 9.9 ps before the top's mean at FF
+(415.6 against 425.4 ps) and 19.3 ps before it at SS (685.5 against
+704.8 ps). That alone made the flat check read hold on ``pix_ready`` 9.7 ps
+worse than sign-off (run record Flat check reference).
+
 A port's budget counts from the registers' mean late arrival, while the port
 register is timed with its own early arrival, so the two 5% derates take
 about 10% of the insertion from each port path. That was about 70 ps on the

@@ -61,7 +61,10 @@ foreach tag $flavours {
     lappend libs $platform/lib/NLDM/asap7sc7p5t_[format $part $tag $corner]
   }
 }
-lappend libs $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram_256x128.lib
+set macros {fakeregfile_128x64 fakeram_256x128}
+foreach macro $macros {
+  lappend libs $platform/lib/NLDM/$macro.lib
+}
 
 foreach lib $libs {
   if {![file isfile $lib]} {
@@ -138,6 +141,43 @@ read_parasitics
 # since a load set after the first arrival would otherwise be missed.
 set ideal_clocks [setting FLAT_IDEAL_CLOCKS 0]
 set ::clock_tree_built [expr {!$ideal_clocks}]
+
+# PORT BUDGET REFERENCE
+# The top's port budgets count from the mean arrival over the top's own
+# registers at this corner, as in the top's sign-off, where the tiles and the
+# SRAMs are macros. The clock is therefore stopped at every tile's clock pin
+# and at the SRAM clock pins while the SDC picks its reference register, and
+# let through again before any path is timed. This is done with the clock
+# sense, because a pin disabled with set_disable_timing and enabled again
+# came back with about 70% more load on the tiles' clock nets.
+set tile_clock clk
+set held_out {}
+foreach tile $tiles {
+  set net [get_nets -quiet $tile/$tile_clock]
+  if {![llength $net]} {
+    stop "no net $tile/$tile_clock"
+  }
+  set count 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_leaf] && [$pin is_load] && [string first "$tile/" [get_full_name $pin]] == 0} {
+      lappend held_out $pin
+      incr count
+    }
+  }
+  $pins finish
+  if {!$count} {
+    stop "no cell inside $tile on its $tile_clock pin"
+  }
+}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property [$pin instance] ref_name] in $macros} {
+    lappend held_out $pin
+  }
+}
+set_sense -type clock -stop_propagation $held_out
+
 foreach file $sdc_files {
   if {[catch {uplevel #0 [list source $file]} message]} {
     stop "$file: $message"
@@ -147,9 +187,30 @@ if {$ideal_clocks} {
   puts "clocks ideal"
 } else {
   set_propagated_clock [all_clocks]
+  set top_mean [mean_clock_arrival clk]
 }
+set_sense -type clock -positive $held_out
 set_operating_conditions -analysis_type on_chip_variation
 read_parasitics
+
+# Every clock that a budget counts from must have its reference in the top.
+if {!$ideal_clocks} {
+  set references [lsort -unique [lmap key [array names ::clock_arrival::chosen] {lindex [split $key ,] 0}]]
+  if {"clk" ni $references} {
+    stop "no reference register for clk: the port budgets do not count from the registers' mean"
+  }
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    foreach tile $tiles {
+      if {[string first "$tile/" $pin] == 0} {
+        stop "reference register of $clock in $tile: $pin"
+      }
+    }
+    puts "reference $clock $pin"
+  }
+  puts [format "reference mean clk %.1f ps over the top's registers, %.1f ps over both levels" \
+    [expr {[sta::time_ui_sta $top_mean] * 1e12}] [expr {[sta::time_ui_sta [mean_clock_arrival clk]] * 1e12}]]
+}
 
 # ANNOTATION
 # The extractor writes no net without wires, so a driver that has no load

@@ -26,7 +26,7 @@ for corner in $corners; do
   wait "${jobs[$corner]}"
   status=$?
   log=$FLAT_OUT/${report}_$corner.log
-  grep -E "^(FIGURE|PASS|FAIL|worst|stall|broadcast|tile|clock|clocks|corner|loadless|no parasitics:|parasitics:|no arrival:${lines:-}) " "$log"
+  grep -E "^(FIGURE|PASS|FAIL|worst|stall|broadcast|tile|clock|clocks|corner|reference|loadless|no parasitics:|parasitics:|no arrival:${lines:-}) " "$log"
   if [ $status -ne 0 ] || ! grep -q "^PASS " "$log"; then
     if ! grep -q '^FAIL ' "$log"; then
       echo "FAIL $report $corner: session ended without a verdict (see $log)"
@@ -36,8 +36,23 @@ for corner in $corners; do
   fi
 done
 
-if [ $failed -ne 0 ]; then
-  echo "flat $report: $failed of $(echo $corners | wc -w) corners failed"
+# Stall loop and broadcast, setup at SS and hold at FF
+missing=0
+if [ "$report" = timing ]; then
+  for check in "setup SS" "hold FF"; do
+    set -- $check
+    case " $corners " in *" $2 "*) ;; *) echo "not run: $1 at $2"; continue ;; esac
+    for group in "stall loop" broadcast; do
+      if ! grep -h "^$group $1 at $2: " "$FLAT_OUT/timing_$2.log"; then
+        echo "FAIL no $group $1 line at $2"
+        missing=$((missing + 1))
+      fi
+    done
+  done
+fi
+
+if [ $failed -ne 0 ] || [ $missing -ne 0 ]; then
+  echo "flat $report: $failed of $(echo $corners | wc -w) corners failed, $missing lines missing"
   exit 1
 fi
 echo "flat $report: passed at $corners"

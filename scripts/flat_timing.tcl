@@ -41,23 +41,36 @@ proc worst_path {label side arguments} {
   } else {
     set launch [[sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise $side] arrival]
   }
-  set slack [$end slack]
-  puts [format "%-26s slack %7s ns  launch %6s ns  capture %6s ns  skew %7s ns  %s -> %s" $label [ns $slack] \
-    [ns $launch] [ns $capture] [ns [expr {$capture - $launch}]] [get_full_name [$start instance]] [get_full_name [$end pin]]]
+  set result [list [$end slack] $launch $capture [get_full_name [$start instance]] [get_full_name [$end pin]]]
+  print_path $label $result
   puts $::report_stream "# $label"
   report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded {*}$arguments >> $::report
-  return [list $slack [expr {$capture - $launch}]]
+  return $result
 }
 
-# Worst slack and its skew over a list of results of worst_path.
-proc worst_of {results} {
+proc print_path {label result} {
+  lassign $result slack launch capture from to
+  puts [format "%-34s slack %7s ns  launch %6s ns  capture %6s ns  skew %7s ns  %s -> %s" $label [ns $slack] \
+    [ns $launch] [ns $capture] [ns [expr {$capture - $launch}]] $from $to]
+}
+
+# The path of least slack among the results of worst_path, printed under the
+# name of the group with its figures.
+proc worst_of {group figure side results} {
   set worst {}
   foreach result $results {
     if {[llength $result] && (![llength $worst] || [lindex $result 0] < [lindex $worst 0])} {
       set worst $result
     }
   }
-  return $worst
+  if {![llength $worst]} {
+    return
+  }
+  set check [dict get {max setup min hold} $side]
+  print_path "$group $check at $::corner:" $worst
+  lassign $worst slack launch capture
+  puts "FIGURE flat_${figure}_${check}_slack_${::name}_ns [ns $slack]"
+  puts "FIGURE flat_${figure}_${check}_skew_${::name}_ns [ns [expr {$capture - $launch}]]"
 }
 
 # SUMMARY
@@ -119,20 +132,16 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 }
 
 foreach side {max min} {
+  set check [dict get {max setup min hold} $side]
   set results {}
   foreach region [concat top $tiles] {
     if {![dict exists $enables $region] || ![llength [dict get $enables $region]]} {
       lappend failures "no clock gate in $region"
       continue
     }
-    lappend results [worst_path "stall $side $region" $side [list -from $flags -to [dict get $enables $region]]]
+    lappend results [worst_path "stall loop $check $region" $side [list -from $flags -to [dict get $enables $region]]]
   }
-  set worst [worst_of $results]
-  if {[llength $worst]} {
-    set check [dict get {max setup min hold} $side]
-    puts "FIGURE flat_stall_${check}_slack_${name}_ns [ns [lindex $worst 0]]"
-    puts "FIGURE flat_stall_${check}_skew_${name}_ns [ns [lindex $worst 1]]"
-  }
+  worst_of "stall loop" stall $side $results
 }
 
 # BROADCAST
@@ -147,16 +156,12 @@ if {![llength $broadcast]} {
 puts "broadcast register: [llength $broadcast] flops"
 
 foreach side {max min} {
+  set check [dict get {max setup min hold} $side]
   set results {}
   foreach tile $tiles {
-    lappend results [worst_path "broadcast $side $tile" $side [list -from $broadcast -through [tile_pins $tile bc_*]]]
+    lappend results [worst_path "broadcast $check $tile" $side [list -from $broadcast -through [tile_pins $tile bc_*]]]
   }
-  set worst [worst_of $results]
-  if {[llength $worst]} {
-    set check [dict get {max setup min hold} $side]
-    puts "FIGURE flat_bcast_${check}_slack_${name}_ns [ns [lindex $worst 0]]"
-    puts "FIGURE flat_bcast_${check}_skew_${name}_ns [ns [lindex $worst 1]]"
-  }
+  worst_of broadcast bcast $side $results
 }
 close $report_stream
 
