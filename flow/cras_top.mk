@@ -18,6 +18,8 @@ TOP_NUM_CORES := 8
 # The platform overwrites DONT_USE_CELLS, so it goes on make's command line.
 # DFFHQx4 has no scan twin, and synthesis maps to LVT alone.
 TOP_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The scan stitching's lockup latches stay DLLx1: the resizer may not swap them.
+TOP_DONT_USE       += DLL*
 TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R
 
 # The flow's own goals in one recipe depend on each other's files but not in
@@ -78,7 +80,7 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.inputs $(TOP_BUILD)/synth.do
 # Global placement without the pins, scan stitching, then the pins: enough for
 # the floorplan check.
 $(TOP_BUILD)/pins.inputs: $(TOP_BUILD)/floorplan.inputs FORCE
-	$(call content_stamp, cat $< flow/cras_top/scan_stitch.tcl flow/cras_top/repair_place.tcl; \
+	$(call content_stamp, cat $< flow/cras_top/scan_stitch.tcl flow/cras_top/scan_lockup.tcl flow/cras_top/repair_place.tcl; \
 	  $(call top_config_section,PLACEMENT))
 
 $(TOP_BUILD)/pins.done: $(TOP_BUILD)/pins.inputs $(TOP_BUILD)/floorplan.done
@@ -193,6 +195,8 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/final.inputs $(TOP_BUILD)/eco.done
 	$(TOP_BACK_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-gds
 	@grep -h 'FLW-094[34]' $(TOP_BUILD)/logs/6_report.log | tee $(TOP_BUILD)/reports/final_summary.txt
 	@test -s $(TOP_RESULTS)/6_final.odb && test -s $(TOP_RESULTS)/6_final.gds
+	openroad -python -no_splash -exit scripts/hold_classes.py $(TOP_RESULTS)/6_final.odb > $(TOP_BUILD)/reports/hold_classes.txt
+	@grep -v '^FIGURE' $(TOP_BUILD)/reports/hold_classes.txt
 	@touch $@
 
 # VIEWS

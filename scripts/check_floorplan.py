@@ -374,7 +374,7 @@ def chain_steps(net, tile_lengths, depth=0):
         elif master == "cras_tile" and pin.startswith("scan_in"):
             index = int(re.search(r"\[(\d+)\]", pin).group(1))
             steps.append((inst, inst.findITerm(f"scan_out[{index}]"), tile_lengths.get(index, 0)))
-        elif re.match(r"(BUF|INV|HB)", master):
+        elif re.match(r"(BUF|INV|HB|DLL)", master):
             repeaters.append(inst)
     if steps or depth >= 32:
         return steps

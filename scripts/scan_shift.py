@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import os
 import re
 import sys
 
@@ -7,7 +8,14 @@ SIMPLE = re.compile(r"[A-Za-z_][\w$]*$")
 BUFFER = re.compile(r"(BUF|HB)")
 INVERTER = re.compile(r"(INV|CKINV)")
 SCAN_FLOP = re.compile(r"SDF")
+LOCKUP = re.compile(r"DLL")
+SEQUENTIAL = re.compile(r"(SDF|DFF|DHL|DLL|ASYNC)")
 MIN_WINDOW = 200
+OWN_MODELS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_cells.v")
+# Clock lag of each region of the top in the shift simulation, ns a region
+# from the head eastwards: chains run eastwards, so every link that leaves a
+# region is captured at least this much later than it is launched.
+REGION_LAG = 0.2
 
 
 class Module:
@@ -170,6 +178,7 @@ class Tracer:
         self.modules = modules
         self.chains = {}
         self.deepest = 0
+        self.latches = {}
         for module in modules.values():
             flatten_pins(modules, module)
 
@@ -209,6 +218,8 @@ class Tracer:
             master, pins = module.instances[name]
             if pin == "SI" and SCAN_FLOP.match(master):
                 found.append(("flop", name, inverted))
+            elif pin == "D" and LOCKUP.match(master):
+                found.append(("latch", name, inverted))
             elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)) and "Y" in pins:
                 found += self.hops(module, pins["Y"], inverted ^ (INVERTER.match(master) is not None), seen)
             elif master in self.modules and pin.startswith("scan_in["):
@@ -244,7 +255,17 @@ class Tracer:
                 break
             visited.add(item)
             master, pins = module.instances[item[0] if kind == "module" else item]
-            if kind == "module":
+            if kind == "latch":
+                # A lockup latch passes the bit in the same cycle while its
+                # clock is low, so it must open on the clock port's low phase.
+                port, clock_inverted = self.source(module, pins.get("CLK", ""))
+                if port not in ("clk", "axi_clk") or clock_inverted:
+                    result = (None, length, inverted, f"lockup latch {item} is not clocked by clk or axi_clk")
+                    break
+                self.latches[port] = self.latches.get(port, 0) + 1
+                bit = pins.get("Q")
+                last = item
+            elif kind == "module":
                 name, pin = item
                 port, sub_length, sub_inverted, problem = self.trace(master, pin)
                 length += sub_length
@@ -280,6 +301,7 @@ def cells_command(model_path, flavour_path, paths):
     source = "".join(open(path).read() for path in paths)
     source = re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_model", source)
     open(model_path, "w").write(source)
+    own = set(re.findall(r"^module (\w+)", open(OWN_MODELS).read(), re.M))
     lines = ["`timescale 1ns/1ps"]
     for match in re.finditer(r"module (\w+)_ASAP7_75t_model\s*(\(([^)]*)\))?\s*;(.*?)endmodule", source, re.S):
         name, ports, body = match.group(1), match.group(3), match.group(4)
@@ -289,6 +311,8 @@ def cells_command(model_path, flavour_path, paths):
             outputs.update(port.strip() for port in declaration.group(1).split(","))
         sequential = re.match(r"(DFF|SDF|DHL|DLL|ASYNC)", name) is not None
         for flavour in ("R", "L", "SL"):
+            if f"{name}_ASAP7_75t_{flavour}" in own:
+                continue
             lines.append(f"module {name}_ASAP7_75t_{flavour}" + (f" ({', '.join(ports)});" if ports else ";"))
             connections = []
             for port in ports:
@@ -303,6 +327,59 @@ def cells_command(model_path, flavour_path, paths):
                 lines.append(f"  {name}_ASAP7_75t_model u_cell ({', '.join(connections)});")
             lines.append("endmodule")
     open(flavour_path, "w").write("\n".join(lines) + "\n")
+    return 0
+
+
+# The top's netlist with every register, latch and tile clock pin lagging by
+# its clock region's share, so that a link between regions without a working
+# lockup latch loses a bit. Clock gates keep their clock.
+def skew_command(netlist_path, regions_path, out_path):
+    regions = {}
+    for number, line in enumerate(open(regions_path), 1):
+        fields = line.split()
+        if len(fields) != 2 or not fields[1].isdigit():
+            print(f"{regions_path} line {number}: not read: {line.strip()}")
+            return 1
+        regions[fields[0].replace("\\", "")] = int(fields[1])
+    text = open(netlist_path).read()
+    module = re.search(r"^module cras_top\b.*?^endmodule", text, re.S | re.M)
+    if module is None:
+        print(f"no module cras_top in {netlist_path}")
+        return 1
+    statements = module.group(0)[:-len("endmodule")].split(";")
+    lags = []
+    wires = []
+    counts = {}
+    for index, statement in enumerate(statements):
+        header = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", statement)
+        if header is None:
+            continue
+        master, name = header.groups()
+        pin = "CLK" if SEQUENTIAL.match(master) else "clk" if master == "cras_tile" else None
+        if pin is None:
+            continue
+        key = name.lstrip("\\").replace("\\", "")
+        if key not in regions:
+            print(f"{name} ({master}) has no clock region in {regions_path}")
+            return 1
+        wire = f"region_lag_{len(lags)}"
+        pattern = re.compile(rf"\.{pin}\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+        nets = pattern.findall(statement)
+        if len(nets) != 1:
+            print(f"{name}: no single .{pin} connection")
+            return 1
+        statements[index] = pattern.sub(f".{pin}({wire})", statement)
+        lag = REGION_LAG * regions[key]
+        wires.append(f"\n  wire {wire}")
+        lags.append(f"  assign #{lag:.3f} {wire} = {nets[0].strip()} ;\n")
+        counts[regions[key]] = counts.get(regions[key], 0) + 1
+    # The lagged clocks are declared ahead of the cells that use them.
+    statements[1:1] = wires
+    body = ";".join(statements) + "".join(lags) + "endmodule"
+    with open(out_path, "w") as out:
+        out.write("`timescale 1ns/1ps\n" + text[:module.start()] + body + text[module.end():])
+    spread = ", ".join(f"region {region} {count} at {REGION_LAG * region:.1f} ns" for region, count in sorted(counts.items()))
+    print(f"FIGURE cras_top clock pins lagged by region: {spread}", file=sys.stderr)
     return 0
 
 
@@ -323,6 +400,8 @@ def trace_command(top, chains, paths):
             problem = f"ends at {end}"
         print(f"{chain} {length} {int(inverted)} {problem or 'ok'}")
     print(f"FIGURE {top} scan enable depth: {tracer.deepest} buffers and inverters from its port to the deepest enable pin", file=sys.stderr)
+    latches = ", ".join(f"{count} on {port}" for port, count in sorted(tracer.latches.items())) or "none"
+    print(f"FIGURE {top} lockup latches on the chains: {latches}", file=sys.stderr)
     return 0
 
 
@@ -370,7 +449,10 @@ if __name__ == "__main__":
         sys.exit(trace_command(sys.argv[2], int(sys.argv[3]), sys.argv[4:]))
     if len(sys.argv) > 4 and sys.argv[1] == "cells":
         sys.exit(cells_command(sys.argv[2], sys.argv[3], sys.argv[4:]))
+    if len(sys.argv) == 5 and sys.argv[1] == "skew":
+        sys.exit(skew_command(*sys.argv[2:]))
     if len(sys.argv) == 5 and sys.argv[1] == "check":
         sys.exit(check_command(*sys.argv[2:]))
-    print("usage: scan_shift.py cells MODEL FLAVOURS KIT_FILE... | trace TOP CHAINS NETLIST... | check LEVEL CHAINS_FILE LOG", file=sys.stderr)
+    print("usage: scan_shift.py cells MODEL FLAVOURS KIT_FILE... | trace TOP CHAINS NETLIST... | skew NETLIST REGIONS OUT"
+          " | check LEVEL CHAINS_FILE LOG", file=sys.stderr)
     sys.exit(2)

@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 levels=${*:-tile top}
 tile_netlist=${TILE_NETLIST:-build/cras_tile/results/6_final.v}
 top_netlist=${TOP_NETLIST:-build/cras_top/results/6_final.v}
+top_odb=${TOP_ODB:-build/cras_top/results/6_final.odb}
 out=${OUT:-build/scan_shift}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 sim_timeout=${SIM_TIMEOUT:-1200}
@@ -42,6 +43,30 @@ shift_level() {
     return
   fi
 
+  # REGION LAG
+  # The top's clock pins lag by their clock region (scan_shift.py skew), read
+  # from the database that the netlist was written from.
+  local sources=("$@")
+  if [ "$design" = cras_top ]; then
+    if [ ! -f "$top_odb" ]; then
+      give_up "no $top_odb for the clock regions" "$design" "$chains"
+      return
+    fi
+    if ! TOP_ODB="$top_odb" REGIONS_FILE="$out/$design.regions" \
+      CRAS_TILE_CHANNEL=$(sed -n 's/^export CRAS_TILE_CHANNEL *= *//p' flow/cras_top/config.mk) \
+      CRAS_EAST_WIDTH=$(sed -n 's/^export CRAS_EAST_WIDTH *= *//p' flow/cras_top/config.mk) \
+      openroad -no_splash -exit scripts/scan_shift_regions.tcl > "$out/$design.regions.log" 2>&1; then
+      tail -5 "$out/$design.regions.log"
+      give_up "the clock regions of $top_odb could not be read" "$design" "$chains"
+      return
+    fi
+    if ! python3 scripts/scan_shift.py skew "$1" "$out/$design.regions" "$out/$design.lagged.v"; then
+      give_up "the region lag could not be applied to $1" "$design" "$chains"
+      return
+    fi
+    sources=("$out/$design.lagged.v" "${@:2}")
+  fi
+
   # A pattern longer than the longest chain by 300 bits, of which 200 must match.
   local longest cycles
   longest=$(sort -n -k 2 "$out/$design.chains" | tail -1 | cut -d ' ' -f 2)
@@ -53,9 +78,10 @@ shift_level() {
     give_up "cell models not generated" "$design" "$chains"
     return
   fi
-  if ! iverilog -g2012 $define -s scan_shift_tb -o "$out/$design.vvp" "$@" \
+  if ! iverilog -g2012 $define -s scan_shift_tb -o "$out/$design.vvp" "${sources[@]}" \
     tb/models/fakeregfile_128x64.v tb/models/fakeram_256x128.v \
-    "$out/cells_model.v" "$out/cells_flavours.v" scripts/scan_shift_tb.sv > "$out/$design.build.log" 2>&1; then
+    "$out/cells_model.v" "$out/cells_flavours.v" scripts/scan_shift_cells.v scripts/scan_shift_tb.sv \
+    > "$out/$design.build.log" 2>&1; then
     grep -v 'sorry:' "$out/$design.build.log" | tail -20
     give_up "$design does not compile (see $out/$design.build.log)" "$design" "$chains"
     return

@@ -103,11 +103,20 @@ reason = "asynchronous AXI reset pin, taken through its own two-flop synchronize
 
 
 # SCAN
+# The flow takes the RTL's joins of the tiles' chains apart and stitches every
+# chain along the spine, with top flops and lockup latches between the tiles,
+# so the tiles' scan inputs are rewired as well. A tile reads them only while
+# scan_en is high.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "cras_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains through the top's flops and the tiles are stitched by the flow after global placement"
+reason = "the chains through the top's flops and the tiles are stitched by the flow after global placement, with lockup latches between clock regions"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches on the scan links that leave a tile or a clock region, open while their clock is low; in functional mode scan_en is 0 and the flops behind them ignore SI"
 
 # UNUSED PORT BITS
 # The ports follow the AXI4-Lite and segment record formats, whose spare bits

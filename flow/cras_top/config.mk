@@ -75,6 +75,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CRAS_TOP_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(CRAS_TOP_SCRIPTS)/repair_place.tcl
+# Placement moves flops across the clock regions' boundaries after the
+# stitching: every link that then crosses takes a lockup latch.
+export POST_DETAIL_PLACE_TCL = $(CRAS_TOP_SCRIPTS)/scan_lockup.tcl
 # The estimates before detailed routing read the FIFO's output banks' wires
 # short: route 3's repair left a BUFx5 with 55 loads at 332 ps against the
 # 320 ps limit. Repair aims 20% under the limit.
