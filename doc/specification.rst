@@ -557,93 +557,103 @@ block needed 12,915 hold buffers. Across the hierarchy that was 257.2 ps of
 skew at SS and 199.1 ps at FF (clock skew check on the final netlists of top
 route 3 and tile ECO 1, commit 9f195de).
 
-Every figure of the planned tree below is an estimate until a run with the
-scripted trunk from the south edge. Top clock tree 5 ran the trunk and taps
-only, at the tree stage, with the clock pins still on the west edge.
+The top's structure is built by ``flow/cras_top/clock_structure.tcl`` and
+``flow/cras_top/clock_pads.tcl`` in the tree stage, ahead of the tree builder,
+which then finds only the two clock ports' nets, each with one sink, and
+builds nothing. Its figures below are from run record Top clock tree 7 on
+clean run 5's placement, with placement parasitics and the clock wires at
+M5's resistance, and are estimates until a routed run.
 
 Structure of the top's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A trunk runs from the clock pin to a root on the spine's centre line, and
-  from the root to six taps on that line: the head, each of the four tile
-  columns and the east strip.
-* Every tap has a branch of its own from the root. The branches run on M6
-  with a ``BUFx12_ASAP7_75t_L`` repeater at most every 100 um, and each has
-  the length of the longest one (289 um, to the head). Every tap then sees the
-  same wire and the same cells, so the taps stay matched at every corner and
-  not only at the one where the tree was balanced.
-* The nearer taps (60.7 um from the root for columns 1 and 2, 182.3 um for
-  columns 0 and 3, 249.7 um for the east strip) take the extra length as
-  hairpins in the logic bands: 229, 107 and 40 um, about 710 um and seven
-  more repeaters in all. The hairpins run outwards from their taps, clear of
-  the broadcast registers and the stall OR within 60 um of the spine's
-  centre. At any x at
-  most four clock wires run side by side, which with a free M6 track beside
-  each takes nine tracks (0.6 um of band height at the 0.064 um pitch).
-* The tile clock pins of a column sit at its centre (x = 54.72 um of the
-  tile's own frame, on the spine-facing edge), 44.6 um north and south of the
-  centre line. That point falls between the column's two accumulator pairs in
-  the macro row, so the tap buffer is placed at the nearest legal site at the
-  edge of a logic band, and the shorter stub is lengthened to match the
-  other. Every repeater is likewise placed at a legal site beside the macro
-  row, and the trunk script fixes each site.
-* The 103 um rise from the pin and the stubs are vertical and run on M7,
-  since M6 is horizontal. M7 (0.0125 kOhm and 0.147 fF per um) gives about
-  the delay of M6, and the rise is common to every sink.
-* A local tree runs from each tap to the registers, the stage clock gates and
-  the SRAM clock pins of its region. Its insertion is set to the tile's
-  insertion in context at SS (Insertion by level and corner), padded with
-  ``BUFx4_ASAP7_75t_L`` buffers at its first level where the region is
-  small. HB delay cells are not used for padding, because they scale 0.54
-  from SS to FF against the tile's 0.58 and would leave a padded tree up to
-  8 ps early at FF. A tile clock pin then hangs on its tap directly, and
-  registers on the two sides of a tile boundary arrive together.
-* The top's stage clock gates are cloned by location like the tile's, at most
-  40 registers a copy, and each copy takes the place of a buffer level of its
-  local tree. The copies sit at the tile's gate depth, 116.5 ps after the tap
-  at SS, so that one intended arrival serves the flag flops of both levels
-  (Early groups). Gated and ungated registers in one region sit at one depth.
-* A gate copy that drives registers directly is ``ICGx6p67DC_ASAP7_75t_L``
-  or larger, or drives a ``BUFx8_ASAP7_75t_L`` leaf. At 45 fF the
-  ``ICGx6p67DC`` gives 53 ps of output slew at TT, where ``ICGx4`` gives
-  88 ps and ``ICGx5`` 73 ps.
-* The SRAM clock pins are leaves of their region's local tree at the
-  registers' depth (see Early groups).
-* No sink is moved to the net in front of its leaf buffer, and no clock port
-  carries a chain of delay buffers. Route 3 did both. The seven pixel port
-  registers that were raised one level saw 94 ps of clock pin slew at TT, and
-  the 24 buffers on ``axi_clk`` matched its registers to ``clk``'s at SS with
-  cells alone. Top clock tree 4 moved late port registers up the builder's
-  tree and made the latest one later (879.5 to 901.6 ps), so port registers
-  are placed by the structure above and not moved afterwards.
-* Until the trunk is built (it stays off, run record Top clock tree 5), the
-  builder's tree stands, and ``balance_clocks.tcl`` holds the port registers
-  on ``clk`` within 25 ps of the registers' mean at SS with placement
-  parasitics, compared by midpoints as the port budgets are: an early group
-  gets a clock buffer of its own; a late register that is not behind a gate
-  joins the nearest ungated clock net within 100 um whose driver's output
-  arrives up to 25 ps before the mean, as one more load; a late gated one
-  moves one level up inside its gate's own tree, or its gate moves one level
-  up if the net above stays under eight loads and the gate's enable keeps
-  40 ps of slack. Lifting every late gate overloaded the delay buffers' nets
-  (run record Top clock tree 6), so only port registers move.
-* A register clock pin more than 65 um of Manhattan distance from the driver
-  of its net gets a ``BUFx4_ASAP7_75t_L`` beside it (``clock_reach.tcl``,
-  after ``balance_clocks.tcl``). In clean run 2 the builder left the
-  ``axi_clk`` reset synchronizer, placed at the ``axi_rst_n`` pin, 67 to
-  133 um of wire from its leaf, with 84 to 115 ps of clock pin slew at TT;
-  every other register was within 62 um of its driver and at most 60 ps.
+* ``clk`` and ``axi_clk`` enter at the middle of the south edge (Clock pins).
+  A ``BUFx12_ASAP7_75t_L`` beside each pin drives a rise of about 100 um up
+  the channel between tile columns 1 and 2 to the root on the spine's centre
+  line, in the gap of the macro row between columns 1 and 2.
+* Six branch buffers stand side by side at the root, one for each region:
+  the head, the four tile columns and the east strip. A region is the part
+  of the core between the centres of the tile channels on either side
+  (``cras::clock_region``).
+* Every branch has the wire length of the longest and four segments with a
+  ``BUFx12_ASAP7_75t_L`` at each end, at most 100 um apart. The branches of
+  the head and columns 0 and 1 run along the top row of the south logic band,
+  those of columns 2 and 3 and the east strip along the bottom row of the
+  north band, clear of the macros' 2 um halos. On clean run 5's placement the
+  longest branch is the head's (313.7 um, to the mean x of the head's sinks),
+  so each segment is about 78 um.
+* A nearer tap takes the difference as a hairpin: its branch runs outwards
+  past the tap and turns back at a repeater, because the router joins two
+  repeaters by the shortest path and a turn between them would be lost. The
+  turn is at the first repeater that keeps every segment within 100 um. The
+  east strip's hairpin would leave the core, so its tap stands north of the
+  band by the difference instead.
+* Each repeater and tap is fixed at a legal site of the row nearest its
+  drawn position, so the drawn lengths stand. At most four branch wires run
+  side by side in a band. The branches are routed on the clock layers M4 to
+  M7 like every non-leaf clock net. No layer is assigned to them by name.
+* A column's tap stands on the spine's centre line in the channel between
+  its north tile's two accumulator macros, which is 16.7 um from the
+  column's tile clock pins, so both stubs to the pins, north and south, are
+  61 um long. Both tile clock pins hang on the tap directly. On clean run 5's
+  placement the eight tile clock pins arrive within 2.0 ps of one another at
+  SS.
+* From each tap a local tree runs to the registers, latches, gate copies and
+  SRAM clock pins of its region, at one depth everywhere:
+
+  1. the tap level, one ``BUFx12_ASAP7_75t_L`` beside the tap, and then
+     ``BUFx4_ASAP7_75t_L`` pads between the tap and it until the region's
+     registers end within 10 ps of the latest tile's registers;
+  2. the top level, a ``BUFx12_ASAP7_75t_L`` for each group of at most eight
+     gate-level buffers;
+  3. the gate level, a ``BUFx12_ASAP7_75t_L`` for each group of at most eight
+     leaf drivers within 60 um;
+  4. the leaf drivers: the stage gate copies, a ``BUFx8_ASAP7_75t_L`` for each
+     group of at most 32 ungated registers within 20 um, and a
+     ``BUFx16f_ASAP7_75t_L`` beside each SRAM's clock pins.
+
+  Groups are made by recursive bisection of their members' locations, and a
+  buffer stands at the centre of its group. The top's stage gates are cloned
+  by location like the tile's, at most 40 registers a copy and, at the top
+  only, within 20 um. Every copy drives its registers directly.
+* Every column's tap then drives the same loads, two tile clock pins and one
+  buffer, so the tap delays match. The local trees are shorter than the
+  tile's insertion, so the tiles end last and take no pad. The tile's end is
+  its clock pin's arrival plus its insertion in context (the views' figure
+  and 10.6 ps at SS, Insertion by level and corner).
+* After the pads, every buffer and gate copy from the top level down is
+  sized one step a round, four rounds a level, towards the target: a late
+  one takes the next larger ``BUFx`` or ``ICGx`` size, an early one the next
+  smaller, and one that is still more than 10 ps early at its smallest size
+  takes a ``BUFx4_ASAP7_75t_L`` pad in front. Gate copies may so end smaller
+  than ``ICGx6p67DC_ASAP7_75t_L`` where they drive few registers; the
+  global route's slew check still holds their pins (below).
+* The stall's flag flops take their clock beside the nearest gate copy
+  (Early groups) and are left out of the leaf groups.
+* HB delay cells are not used for pads, because they scale 0.54 from SS to FF
+  against the tile's 0.58.
+* No sink is moved after the structure is built, and no clock port carries a
+  chain of delay buffers. The tree builder's repairs of earlier runs
+  (``balance_clocks.tcl``, ``clock_reach.tcl`` and ``tap_delays.tcl``) are
+  gone.
 * The global router keeps only non-leaf clock nets on the clock layers (M4 to
   M7). A leaf, a net that reaches register clock pins, is routed as a signal,
-  mostly on M2 and M3, and the placement estimate behind ``clock_reach.tcl``
-  does not see where the router takes it. Once the global route stands,
-  every register clock pin whose slew at TT, estimated on the global route
-  with the correlated layer resistances, exceeds 52 ps gets a
-  ``BUFx4_ASAP7_75t_L`` at the centre of the slow pins of its net
-  (``clock_slew_grt.tcl``), and the changed nets are routed again
-  incrementally. Clean run 3's only clock-slew miss (72.9 ps at TT) was a
-  leaf whose three far registers were reached through about 80 um of M2 and
-  M3; its global-route estimate read the same pins at 72.6 to 74.3 ps.
+  mostly on M2 and M3. Once the global route stands, every register clock
+  pin whose slew at TT, estimated on the global route with the correlated
+  layer resistances, exceeds 52 ps gets a ``BUFx4_ASAP7_75t_L`` at the centre
+  of the slow pins of its net (``clock_slew_grt.tcl``), and the changed nets
+  are routed again incrementally. Clean run 3's only clock-slew miss
+  (72.9 ps at TT) was a leaf whose three far registers were reached through
+  about 80 um of M2 and M3, and its global-route estimate read the same pins
+  at 72.6 to 74.3 ps.
+
+================================================== ============ ============
+tree stage, clean run 5's placement (ps)           SS           FF
+================================================== ============ ============
+``clk`` pin to a column's tap output               298 to 301   198 to 199
+tile clock pins, spread                            2.0
+register insertion (the top's registers' mean)     515.3        324.1
+================================================== ============ ============
 
 Clock pins
 ~~~~~~~~~~
@@ -700,16 +710,6 @@ From the south edge that is 74 ps, so the stall loop's skew line is 80 ps,
 taken from the 150 ps that its budget left, which keeps 120 ps (Stall loop,
 Timing budgets). From the west end it would be 85 ps, so the pins move.
 
-What the flow has to change for this: the pin regions for ``clk`` and
-``axi_clk`` in ``flow/cras_top/pins.tcl`` (bottom edge, within the channel
-between columns 1 and 2), a scripted trunk and branches with their repeaters
-on M6 and the rise and stubs on M7 in the tree stage ahead of the builder,
-which then builds only the local trees from the taps, the gate copies at the
-tile's depth, the clock wire model of the trunk (the tree stage now takes
-M5's), the removal of the delay chain on ``axi_clk`` and of the raised pixel
-port registers from ``balance_clocks.tcl``, and the pin sides that the
-floorplan check and the integration notes give for the two clocks.
-
 ``axi_clk``
 ~~~~~~~~~~~
 
@@ -717,16 +717,15 @@ At the pin, ``axi_clk`` is ``clk`` divided by two, rising with ``clk``. The
 block's constraints assume no skew between the two pins, so any skew there
 adds to every check between the two clocks and is the chip's to count
 (integration notes). ``axi_clk`` enters beside ``clk`` and runs on a copy of
-``clk``'s whole path from the pin to the head's tap: the 103 um rise and the
-289 um branch, 392 um with the same repeaters. A copy of the branch alone
-cannot reach the tap, and leaving out the rise would put ``axi_clk`` about
-63 ps early at SS. Its small local tree in the head is padded with buffers to
-the tile's insertion like the others. Its registers' mean arrival then lies
-within about 10 ps of ``clk``'s at SS and tracks it at the other corners
-(Insertion by level and corner), since both paths are made of the same wire
-and cells. The two trunks run side
-by side for 392 um at different frequencies, so they are routed with a shield
-or a free track between them.
+``clk``'s whole path from the pin to the head's tap: the rise and the head's
+branch with the same repeaters, one row below ``clk``'s. A copy of the branch
+alone cannot reach the tap, and leaving out the rise would put ``axi_clk``
+about 63 ps early at SS. Its small local tree (60 registers) has the same
+levels as the others and is padded and sized to the same target. Its
+registers' mean arrival then lies within about 10 ps of ``clk``'s at SS and
+tracks it at the other corners, since both paths are made of the same wire
+and cells. The two trunks run side by side in adjacent rows. No shield or
+free track is reserved between them, and their coupling is not analysed.
 
 On route 3 the delay chain at the pin left the ``axi_clk`` registers' mean
 37.3 ps after ``clk``'s at SS, 25.6 ps at TT and 12.9 ps at FF (top route 3
@@ -736,17 +735,25 @@ arrival, which is the phase that their 50% budgets count from.
 Insertion by level and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=============================================== ========= ========= =========
-mean clock arrival (ps)                         SS        TT        FF
-=============================================== ========= ========= =========
+=============================================== ========= ========= ========= ===========
+mean clock arrival (ps)                         SS        TT        FF        tree stage,
+                                                                              SS / FF
+=============================================== ========= ========= ========= ===========
 tile, clock pin to registers (timing views)     183.1     135.2     107.9
 tile, clock pin to registers (in context)       193.7     143       112.7
-top, clock pin to a tap (estimate)              217       168       139
-top, tap to registers (set to the tile's)       194       143       113
-top and tile registers from the clock pin       411       311       252
-tile clock pin from the clock pin               217       168       139
-``axi_clk`` registers from their pin            411       311       252
-=============================================== ========= ========= =========
+top, clock pin to a tap (estimate)              217       168       139       300 / 199
+top, tap to registers (set to the tile's)       194       143       113       215 / 125
+top and tile registers from the clock pin       411       311       252       515 / 324
+tile clock pin from the clock pin               217       168       139       309 / n.r.
+``axi_clk`` registers from their pin            411       311       252       see below
+=============================================== ========= ========= ========= ===========
+
+The last column is the tree stage of run record Top clock tree 7 (placement
+parasitics, clock wires at M5's resistance, not read at TT). Its trunk is
+slower than the plan's estimate because that took M6's resistance and 289 um
+branches, against M5's in the tree stage's estimate and branches of
+313.7 um. The plan's 411 ps at SS is not reached there. The global route's
+and the extraction's figures are in that run record.
 
 The tile's views are those of tile ECO 1 (``views_summary.txt`` of that build,
 commit 09133b3). In context, in the flat check with the top's parasitics
@@ -864,19 +871,36 @@ from clock to QN at FF against 2.8 ps of hold at SI, so a link without skew
 keeps 14 ps after the 8 ps uncertainty. A link from a tile in column 0 to one
 in column 3 at the budgeted skew would need about 86 ps of delay at FF, three
 delay cells. Route 3 stitched the top's core flops in strips by location and
-ended 2.9 ps short of hold at FF on a scan link. We plan lockup latches on
-these links instead of hold buffers:
+ended 2.9 ps short of hold at FF on a scan link. We put lockup latches on these links instead
+of hold buffers:
 
-* Each top chain runs through its four tile chains and its strip of core flops
-  in a fixed order along the spine, and enters each tile once.
-* A ``DLLx1_ASAP7_75t_L`` latch, transparent while its clock is low and
-  clocked from the launching side, sits at each tile's eight scan outputs
-  (64 in all) and at every crossing between two of the top's local trees,
-  about 100 latches.
-* A latched link keeps about half the shift period (5 ns) of hold margin, and
-  the scan shift simulation passes through the latches.
+* Core chain c runs from ``scan_in[c]`` eastwards along the spine and
+  returns to ``scan_out[c]`` from the east strip. It takes a sixteenth of each
+  region's flops (chains 0 to 7 the northern shares and the north tiles, 8 to
+  15 the southern), and in each tile column, after that column's flops, tile
+  chain (c + 2 x column) mod 8 of its tile, so it enters each of its four
+  tiles once. The head's shares take up the rounding, and the chains differ
+  by at most two flops. Chain 16 holds the ``axi_clk`` flops.
+* A ``DLLx1_ASAP7_75t_L`` latch, transparent while its clock is low, follows
+  each tile's eight scan outputs (64 in all) and every link between two
+  regions. It is clocked from ``clk`` (``axi_clk`` on chain 16) and fixed at
+  a free site in the launching region beside the launching pin, so the
+  launching region's local tree clocks it.
+* The stitching after the first global placement reads the regions from a
+  placement made with the pins placed, and inserts 81 latches. Placement
+  still moves flops across boundaries, so a pass after detailed placement
+  (``scan_lockup.tcl``) latches every link that then crosses and moves any
+  latch that left its region (105 more, about 190 in all, in run record Top
+  scan links).
+* A latched link keeps about half the shift period (5 ns) of hold margin.
+  The scan shift simulation passes through the latches with every clock pin
+  lagging 0.2 ns per region eastwards.
 
-Neither the chain order nor the latches are in the RTL or the flow yet.
+The RTL still joins each tile's chains, and the stitching replaces those
+joins. The latches do not remove hold buffers on scan links inside one
+region: in clean run 5 these were 10,107 of the 10,532 scan-link hold
+buffers, since a link without skew keeps only about 14 ps of hold at FF
+against the flow's 20 ps hold margin.
 
 Power grid and bumps
 --------------------
