@@ -457,3 +457,212 @@ a case, where there is one.
      - Top route 3, the builder's tree measured by the flat clock skew check
        (commit 9f195de). No run of the scripted trunk from the south edge
        yet.
+
+Built clock structure review
+----------------------------
+
+The specification's Clock tree and Timing budgets now describe the structure
+that the tree stage builds: a rise from the south edge, six branches of one
+length, column taps that carry both tile clock pins, local trees of one
+depth padded to the tiles' end, a copy of ``clk``'s path for ``axi_clk``, and
+lockup latches on the scan links between regions. We worked its cases
+through those sections against the requirements, using the specification's
+own figures. A figure marked as derived is our arithmetic on those figures
+and not a measurement. The built tree's figures come from the tree stage of
+run record Top clock tree 7 on placement parasitics, so nothing after routing
+is settled by them.
+
+Skew is read as the specification defines it: the spread of every register
+and SRAM clock pin about its intended arrival, with the flag flops at their
+gate's arrival. On those terms the budget stays inside the 100 ps at both
+corners, with the tree stage's offset between the levels included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - skew across the hierarchy (ps)
+     - SS
+     - FF
+   * - ``clk`` pin to a column's tap output (tree stage)
+     - 298 to 301
+     - 198 to 199
+   * - tile clock pin from the ``clk`` pin (tree stage)
+     - 309
+     - not read
+   * - tiles' end, the pin plus the tile's insertion in context (193.7 and
+       112.7 ps)
+     - 502.7
+     - 317 to 321 (derived)
+   * - top registers' mean (tree stage)
+     - 515.3
+     - 324.1
+   * - top registers' mean after the tiles' end
+     - 12.6
+     - 3 to 7 (derived)
+   * - tile register, each way (skew budget, with the stub at FF, case B2)
+     - 40
+     - 34
+   * - top register, each way (skew budget)
+     - 30
+     - 22
+   * - widest pair, derived
+     - 82.6 (late top against early tile)
+     - 68 (two tile registers)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - B1
+     - Padding to the tiles' end. The structure says the local trees are
+       shorter than the tile's insertion, so the tiles end last and take no
+       pad. The tree stage shows the opposite. The top's registers average
+       515.3 ps at SS, and the tiles end at 309 + 193.7 = 502.7 ps, so the
+       top ends 12.6 ps later, past the 10 ps that the pads allow and on the
+       side that pads cannot correct. The insertion table's row for top and
+       tile registers gives the tiles the top's 515 ps. The skew still holds
+       (82.6 ps at SS, table above). The offset moves the top's gates
+       12.6 ps against the tiles' gates, over the 10 ps depth match of the
+       stall loop's skew line, if the top's gates sit at the tile's depth
+       below the top's own mean.
+     - minor
+     - State the offset in Clock tree (12.6 ps at SS, about 3 to 7 ps at FF)
+       and give the tiles their own row in the insertion table. Add a skew
+       budget line for the top's mean against the tiles' end (13 ps at SS,
+       7 ps at FF), which takes the top register to 43 ps late at SS,
+       still under 50 ps. A late region is pulled in by sizing its top and
+       gate levels up, since a pad cannot help.
+     - Run record Top clock tree 7 (tree stage). The skew across the
+       hierarchy on a routed database of the built tree is not yet covered
+       by a run.
+   * - B2
+     - Wire against cell scaling. The specification keeps a local tree
+       within about 1 ps of the tiles at FF because pads scale 0.58 and the
+       tile 0.582. That leaves out the 61 um stub from the tap to each tile
+       clock pin, which only the tiles' path has (309 against 300 ps at SS,
+       about 9 ps). A local tree balanced at SS matches those 9 ps with
+       cells, so at FF it ends up to 0.42 x 9 = about 4 ps early against
+       the tiles if the stub's delay is all wire. That is over the 2 ps line,
+       and the tile register's total at FF becomes 34 ps (68 ps widest
+       pair). The branches are also routed on any of M4 to M7 with no layer
+       named, and the tree stage's 83 ps slower trunk, mostly M5's
+       resistance against M6's, shows that two branches on different layers
+       could differ by tens of ps after routing. That wire difference cannot
+       be balanced at both corners by cell pads.
+     - minor
+     - Skew budget line for a local tree against the tile at the other
+       corner: 4 ps at FF, with the stub given as the reason. Name one layer
+       pair for all six branches and both trunks, or quote the tap spread
+       after global route and extraction at SS and FF in Clock tree. The
+       tile pins' FF arrival is still to be read.
+     - Run record Top clock tree 7, which holds the global route and
+       extraction figures. The tap spread after detailed routing is not yet
+       covered by a run.
+   * - B3
+     - Derate on the built insertion. The stall loop's skew line and the
+       port-path derate were set on the plan's 411 ps at SS. The tree stage
+       reads 515.3 ps. With about 63 ps of pin buffer and rise shared, the
+       unshared path from a head gate to a column 3 tile gate is about 355
+       to 375 ps a side, not 285 ps, and its 5% each side is 36 to 37 ps, not
+       29 ps (derived). The skew line then needs 81 to 85 ps against its
+       80 ps. A port path loses 10% of the insertion, 52 ps at SS and 32 ps
+       at FF, not the 40 ps that Timing budgets gives.
+     - minor
+     - Recompute the Clock pins table and the stall loop from the tree
+       stage's insertion: a skew line of 86 ps, which leaves 114 ps, and a
+       port-path derate of 52 ps at SS and 32 ps at FF. The loop still
+       closes on paper.
+     - Run record Top clock tree 7 for the insertion. The stall loop on the
+       built tree is not yet covered by a run.
+   * - B4
+     - Hold at the SRAM inputs at FF. The specification asks 55 ps of macro
+       hold, 8 ps of uncertainty, about 11 ps of clock derate and 20 ps of
+       launch-to-macro skew against a 48 ps minimum path, so 46 ps from two
+       delay cells (HB4 and HB2) on each accumulator input. The 20 ps is not
+       derived. With the taps and pin lines dropped as the specification
+       drops them, the skew budget still gives 22 ps for the launching tile
+       register (deviation 10, insertion 3, other corner 2, routing 7) and
+       17 ps for the macro's leaf in the top's local tree, 39 ps in all. The
+       tree stage's top-late offset (3 to 7 ps at FF) goes the same way. An
+       input then needs about 65 ps, and two cells are about 19 ps short. A
+       third cell costs, at the specification's 115 ps at SS for 46 ps at
+       FF, about 48 ps of setup, which leaves about 134 ps of the 182 ps for
+       the pair channel and adds about 1,700 cells to the spine bands. The
+       specification does not say which step inserts the cells. The stack
+       and edge-list inputs see up to 34 ps inside the head's tree, which
+       needs more than the one or two cells stated if their minimum path is
+       also about 48 ps.
+     - minor
+     - Budget the launch-to-macro skew at 39 ps at FF from the skew budget's
+       lines, estimate three cells on each accumulator input with the setup
+       left for the pair channel, and name the step that inserts them. The
+       setup still closes. Figures rest on the macros' typical-only views.
+     - Not yet covered by a run.
+   * - B5
+     - Scan links between regions. From the latch onward the scheme holds.
+       The latch opens on the falling edge of the launching region's clock,
+       so the capturing flop in the next region keeps about 5 ns of hold
+       less the skew between regions (tens of ps) in shift, and 500 ps in
+       ``func``. Setup at SS keeps about 5 ns less the latch and wire. The
+       segment from the launching flop to its latch is a same-edge hold
+       check at the latch's closing edge, which the 5 ns does not cover. A
+       tile's last scan flop is on the tile's tree and its latch on the
+       column's local tree. They share the tap, so as for the SRAM inputs
+       (B4) the skew budget allows 22 ps plus 17 ps, 39 ps at FF, and the
+       tree stage puts the top later, the direction that fails. With 25.1 ps
+       from clock to QN and 8 ps of uncertainty, the latch then needs about
+       22 ps of delay in front of it plus its own hold, or it passes the new
+       bit in the same cycle and the lockup is lost. A core flop and a latch on different leaves of one
+       local tree see up to 34 ps. The shift simulation lags the clock per
+       region, so a latch and its launching flop always share a clock there
+       and this case cannot show. Links inside one region keep their hold
+       buffers as stated, and across the tile boundary they need about 25 ps
+       at FF, since the 14 ps applies only to a link without skew.
+     - minor
+     - Clock each latch beside the nearest gate copy, as the stall's flag
+       flops are, and hold the latches as a third early group. They then
+       close 77.2 ps (SS) and 44.4 ps (FF) before the launching flops' edge,
+       which at FF leaves about 22 ps less the latch's own hold against the
+       39 ps, and the latched side keeps about 5 ns less 77 ps. Otherwise
+       state that the segment to the latch is a link inside one region and
+       takes hold buffers.
+     - Run record Top scan links for the chain order, the latches and the
+       shift simulation. Hold at FF in shift on the segments to the latches,
+       on the built tree, is not yet covered by a run.
+   * - B6
+     - ``axi_clk`` phase. At the pin it rises with ``clk`` and the block
+       assumes no skew there. At the head's tap the copy of the rise and
+       branch matches ``clk`` at every corner, as far as the two trunks take
+       the same layers (none is named) and their coupling is small (it is
+       not analysed). At ``clk``'s rising edge at 1 ns ``axi_clk`` falls, and
+       at 0 and 2 ns it rises, so coupling along about 417 um of adjacent
+       wire would make alternate ``clk`` edges late at every sink. At the
+       registers the specification claims about 10 ps, but its tree stage
+       column refers on to route 3's delay chain figures (37.3, 25.6 and
+       12.9 ps late), which belong to the structure that is gone. The
+       ``axi_clk`` tree is padded to the tiles' end (502.7 ps at SS), while
+       the top's registers average 515.3 ps, so if the head sits at the
+       top's mean the ``axi_clk`` registers land 12.6 to 22.6 ps early at SS
+       (derived). Clocks, resets and test still gives the flow's 33 ps of
+       hold uncertainty between the two clocks the reason of the delay
+       chain at the pin. The two clocks share no cell inside the block, so
+       the 5% derates act on both whole insertions, 52 ps at SS and 32 ps at
+       FF, which the specification does not state. The AXI budgets count
+       from the ``axi_clk`` registers' mean in Clock tree but from the
+       register nearest the top's mean in Timing budgets.
+     - minor
+     - Quote the tree stage's ``axi_clk`` mean at SS and FF. Give the 33 ps
+       a current reason or drop it, and state the derate on paths between
+       the two clocks. Name the ``axi_clk`` registers' mean as the AXI
+       budgets' reference at each corner in Timing budgets, so the port
+       gets its own clock's phase. Keep a free track between the two trunks
+       or time them with coupling.
+     - Run record Top clock tree 7 built the copy, but the specification
+       gives none of its ``axi_clk`` figures. The phase after routing and the
+       hold between the two clocks are not yet covered by a run.
