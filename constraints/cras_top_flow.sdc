@@ -11,8 +11,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # 20 ps better than extraction: in clean run 2 the paths from u_counters to
 # u_regs.s_axi_rdata read +20.0 ps at fast after global route and 0.0 ps after
 # routing, and sign-off read -2.7 ps at typical, where the flow does not
-# repair. axi_clk's delay chain at its port and clk's tree are estimated
-# apart. The flow therefore repairs these paths with 25 ps more hold
+# repair. The two clocks' trees share no cell and are estimated apart.
+# The flow therefore repairs these paths with 25 ps more hold
 # uncertainty; the sign-off constraints keep 8 ps.
 set_clock_uncertainty -hold 33 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 33 -from [get_clocks axi_clk] -to [get_clocks clk]

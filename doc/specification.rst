@@ -610,7 +610,10 @@ Structure of the top's tree
      leaf drivers within 60 um;
   4. the leaf drivers: the stage gate copies, a ``BUFx8_ASAP7_75t_L`` for each
      group of at most 32 ungated registers within 20 um, and a
-     ``BUFx16f_ASAP7_75t_L`` beside each SRAM's clock pins.
+     ``BUFx16f_ASAP7_75t_L`` fixed just outside each SRAM's halo beside its
+     clock pins. Two 25 fF clock pins make that leaf about a stage slower
+     than the others, so it hangs on the top level and skips the gate
+     level.
 
   Groups are made by recursive bisection of their members' locations, and a
   buffer stands at the centre of its group. The top's stage gates are cloned
@@ -708,7 +711,11 @@ clock pin window (20 ps, Skew budget), the spread of gate arrivals within a
 level (15 ps) and the match of the top's gate depth to the tile's (10 ps).
 From the south edge that is 74 ps, so the stall loop's skew line is 80 ps,
 taken from the 150 ps that its budget left, which keeps 120 ps (Stall loop,
-Timing budgets). From the west end it would be 85 ps, so the pins move.
+Timing budgets). From the west end it would be 85 ps, so the pins move. On
+the tree stage of the built structure the branches are longer and slower
+than this estimate: the unshared path is about 355 to 375 ps a side, its
+derate 36 to 37 ps a side, and the line needs about 86 ps, which would leave
+114 ps. The loop's slack is read by the flow and sign-off on the path itself.
 
 ``axi_clk``
 ~~~~~~~~~~~
@@ -743,13 +750,20 @@ tile, clock pin to registers (timing views)     183.1     135.2     107.9
 tile, clock pin to registers (in context)       193.7     143       112.7
 top, clock pin to a tap (estimate)              217       168       139       300 / 199
 top, tap to registers (set to the tile's)       194       143       113       215 / 125
-top and tile registers from the clock pin       411       311       252       515 / 324
-tile clock pin from the clock pin               217       168       139       309 / n.r.
+top registers from the clock pin                411       311       252       515 / 324
+tile registers from the clock pin               411       311       252       512 to 514
+                                                                              / n.r.
+tile clock pin from the clock pin               217       168       139       319 / n.r.
 ``axi_clk`` registers from their pin            411       311       252       see below
 =============================================== ========= ========= ========= ===========
 
 The last column is the tree stage of run record Top clock tree 7 (placement
-parasitics, clock wires at M5's resistance, not read at TT). Its trunk is
+parasitics, clock wires at M5's resistance, not read at TT). There the tiles'
+registers end 1 to 4 ps before the top's mean at SS, inside the pads' 10 ps
+window. The 61 um stub from a tap to its tile clock pins is wire, which does
+not scale from SS to FF, and only the tiles' path has it (about 9 ps at SS),
+so at FF the top's registers can end up to about 4 ps early against the
+tiles where the two match at SS. Its trunk is
 slower than the plan's estimate because that took M6's resistance and 289 um
 branches, against M5's in the tree stage's estimate and branches of
 313.7 um. The plan's 411 ps at SS is not reached there. The global route's
@@ -782,9 +796,9 @@ taps against one another                           5       5
 tile clock pin against its tap                     5       5       30.6 / 32.8 spread
 tile registers, largest deviation from its mean    15      10      14.6 / 9.3
 tile insertion in context against the target       5       3       10.6 / 4.8 (views)
-local tree against the tile at the other corner    0       2
+local tree against the tile at the other corner    0       4
 routing and extraction after the tree              10      7
-tile register, total                               40      32
+tile register, total                               40      34
 top register (taps, local tree, routing), total    30      22
 ================================================== ======= ======= =====================
 
@@ -892,7 +906,13 @@ of hold buffers:
   (``scan_lockup.tcl``) latches every link that then crosses and moves any
   latch that left its region (105 more, about 190 in all, in run record Top
   scan links).
-* A latched link keeps about half the shift period (5 ns) of hold margin.
+* From the latch on, a latched link keeps about half the shift period (5 ns)
+  of hold margin. The segment from the launching flop to its latch is an
+  ordinary hold check at the same edge: the tile's last scan flop sits on the
+  tile's tree and its latch on the column's local tree, up to about 39 ps
+  apart at FF within the Skew budget. The flow's hold repair covers that
+  segment like any link inside a region, since the flow's constraints leave
+  ``scan_en`` free.
   The scan shift simulation passes through the latches with every clock pin
   lagging 0.2 ns per region eastwards.
 
@@ -985,8 +1005,9 @@ worse than sign-off (run record Flat check reference).
 A port's budget counts from the registers' mean late arrival, while the port
 register is timed with its own early arrival, so the two 5% derates take
 about 10% of the insertion from each port path. That was about 70 ps on the
-route 3 tree (690 ps at SS) and will be about 40 ps on the planned one
-(Clock tree). The flops behind ``pix_ready`` (the head select and its
+route 3 tree (690 ps at SS), about 52 ps at SS and 32 ps at FF on the
+tree stage of the built structure (515 and 324 ps, Clock tree), and about
+40 ps on the plan's 411 ps. The flops behind ``pix_ready`` (the head select and its
 eight copies that select the pixel data, the full flags of the FIFO's output
 banks, and the credit flop) are therefore held within 25 ps of the mean at
 the slow corner, as every port register is, and their cells are placed at

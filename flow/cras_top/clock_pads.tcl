@@ -40,14 +40,14 @@ proc clock_pads::output {cell} {
   return [get_pins -of_objects $cell -filter "direction == output"]
 }
 
-# Leaf drivers of a region: the cells on its gate level's nets, less the
-# flag flops, which keep their gate's early clock.
+# Leaf drivers of a region: its leaf buffers and the gate copies on its gate
+# level's nets.
 proc clock_pads::leaf_drivers {name} {
-  set drivers {}
+  set drivers [get_cells -quiet clock_leaf_${name}_*]
   foreach net [get_nets -quiet clock_gates_${name}_*_net] {
     foreach pin [loads $net] {
       set cell [get_cells -of_objects $pin]
-      if {[string match {[BI][UC][FG]*} [get_property $cell ref_name]]} {
+      if {[string match ICG* [get_property $cell ref_name]]} {
         lappend drivers $cell
       }
     }
@@ -100,8 +100,13 @@ proc clock_pads::pad {name master driver_net load_iterms} {
 
 proc clock_pads::db_input {cell} {
   set inst [sta::sta_to_db_inst $cell]
-  set iterm [$inst findITerm A]
-  return [expr {$iterm eq "NULL" ? [$inst findITerm clk] : $iterm}]
+  foreach name {A CLK clk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "clock_pads: no clock input on [$inst getName]"
 }
 
 # REGION AND TILE ENDS
@@ -212,7 +217,8 @@ foreach level {clock_level clock_gates leaf} {
         continue
       }
       set master [get_property $cell ref_name]
-      if {$deviation < -$::env(CRAS_PAD_WINDOW) && [lsearch -exact [lmap ladder $ladders { lindex $ladder 0 }] $master] >= 0} {
+      set smallest [expr {[lsearch -exact [lmap ladder $ladders { lindex $ladder 0 }] $master] >= 0}]
+      if {$deviation < -2 * $::env(CRAS_PAD_WINDOW) || $deviation < -$::env(CRAS_PAD_WINDOW) && $smallest} {
         set input [clock_pads::db_input $cell]
         clock_pads::pad clock_pad_[string map {. _ [ _ ] _ \\ {}} [get_full_name $cell]]_$round \
           $::env(CRAS_PAD_BUFFER) [$input getNet] [list $input]
@@ -221,8 +227,12 @@ foreach level {clock_level clock_gates leaf} {
       }
       foreach ladder $ladders {
         set position [lsearch -exact $ladder $master]
-        set next [expr {$deviation > 0 ? $position + 1 : $position - 1}]
-        if {$position >= 0 && $next >= 0 && $next < [llength $ladder]} {
+        set step [expr {abs($deviation) > 4 * $window ? 2 : 1}]
+        set next [expr {$deviation > 0 ? min($position + $step, [llength $ladder] - 1) : max($position - $step, 0)}]
+        if {$next == $position} {
+          continue
+        }
+        if {$position >= 0} {
           [sta::sta_to_db_inst $cell] swapMaster [cras::master [lindex $ladder $next]]
           incr changed
         }

@@ -6,12 +6,12 @@
 # 80 um of M2 and M3 (3.5 kohm in the extraction) and read 71.5 to 72.9 ps at
 # typical against 60. Its global route, estimated with the layer resistances
 # of layer_rc_estimate.tcl, read the same three pins at 72.6 to 74.3 ps, and
-# nothing else on a register above 55 ps; the placement estimate behind
-# clock_reach.tcl does not see the router's detour.
+# nothing else on a register above 55 ps; the placement estimate does not see
+# the router's detour.
 # So, once the global route stands: every register clock pin whose estimated
 # slew at the typical corner exceeds CRAS_GRT_CLOCK_SLEW ps gets a clock
 # buffer of its own at the centre of the slow pins of its net that lie within
-# CRAS_CLOCK_REACH_INNER um of one another, driven from the same net, and
+# CRAS_GRT_CLOCK_GROUP um of one another, driven from the same net, and
 # the changed nets are routed again incrementally. Macro clock pins have
 # their own limits in the SRAM views and are left to them.
 set slew_scene [sta::find_scene typ]
@@ -19,12 +19,12 @@ if { $slew_scene eq "NULL" || $slew_scene eq "" } {
   error "clock_slew_grt: no typ scene; give the global-route stage CORNERS with typ"
 }
 set block [ord::get_db_block]
-set slew_master [[ord::get_db] findMaster $::env(CRAS_CLOCK_REACH_BUFFER)]
+set slew_master [[ord::get_db] findMaster $::env(CRAS_GRT_CLOCK_BUFFER)]
 if { $slew_master eq "NULL" } {
-  error "clock_slew_grt: no master $::env(CRAS_CLOCK_REACH_BUFFER)"
+  error "clock_slew_grt: no master $::env(CRAS_GRT_CLOCK_BUFFER)"
 }
 set slew_limit $::env(CRAS_GRT_CLOCK_SLEW)
-set group_reach [expr { round($::env(CRAS_CLOCK_REACH_INNER) * [$block getDbUnitsPerMicron]) }]
+set group_reach [expr { round($::env(CRAS_GRT_CLOCK_GROUP) * [$block getDbUnitsPerMicron]) }]
 
 proc typ_clock_slew { pin scene } {
   set vertex [lindex [$pin vertices] 0]

@@ -393,18 +393,27 @@ proc clock_structure::local_tree {name entries tap_net} {
     lappend drivers [list [[$::clock_structure::block findInst clock_leaf_${name}_$index] findITerm A] $x $y]
     incr index
   }
+  set sram_leaves {}
   dict for {macro pins} $srams {
     lassign [centre [lmap load $pins { lrange $load 1 2 }]] x y
-    set net [buffer clock_leaf_${name}_$index $::env(CRAS_SRAM_LEAF_BUFFER) [[lindex $pins 0 0] getNet] $x $y]
+    set box [[[lindex $pins 0 0] getInst] getBBox]
+    set width [lindex [cras::master_size $::env(CRAS_SRAM_LEAF_BUFFER)] 0]
+    set halo $::env(CRAS_MACRO_HALO)
+    if {abs($x - [cras::um [$box xMax]]) < abs($x - [cras::um [$box xMin]])} {
+      set x [expr {[cras::um [$box xMax]] + $halo + 0.2}]
+    } else {
+      set x [expr {[cras::um [$box xMin]] - $halo - $width - 0.2}]
+    }
+    set net [buffer clock_leaf_${name}_$index $::env(CRAS_SRAM_LEAF_BUFFER) [[lindex $pins 0 0] getNet] $x $y FIRM]
     foreach load $pins {
       [lindex $load 0] disconnect
       [lindex $load 0] connect $net
     }
-    lappend drivers [list [[$::clock_structure::block findInst clock_leaf_${name}_$index] findITerm A] $x $y]
+    lappend sram_leaves [list [[$::clock_structure::block findInst clock_leaf_${name}_$index] findITerm A] $x $y]
     incr index
   }
   set gates [level $drivers $fanout $level_span $level_master clock_gates_$name]
-  set tops [level $gates $fanout 1e9 $level_master clock_level_$name]
+  set tops [level [concat $gates $sram_leaves] $fanout 1e9 $level_master clock_level_$name]
   foreach load $tops {
     [lindex $load 0] disconnect
     [lindex $load 0] connect $tap_net

@@ -146,6 +146,8 @@ export POST_GLOBAL_ROUTE_TCL = $(CRAS_TOP_SCRIPTS)/post_grt.tcl
 # 60 ps, and clean run 3's estimate read its failing pins within 1.5 ps of
 # extraction.
 export CRAS_GRT_CLOCK_SLEW = 52
+export CRAS_GRT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export CRAS_GRT_CLOCK_GROUP = 45
 
 # ECO
 # Hold slack in ps that the ECO stage's swaps aim at (eco.tcl), as the
