@@ -82,7 +82,8 @@ foreach {name pattern group colour label} $macro_kinds {
 # along with the tree builder's and the flow's named buffers.
 set clock_ports {clk axi_clk}
 set clock_cells {^(BUF|HB|INV|CKINV|ICG)}
-set named_drivers {clkbuf* delaybuf* g_tile*clock_delay* axi_clk_delay*}
+set named_drivers {clkbuf* delaybuf* clock_* axi_clock_*}
+set trunk_drivers {clock_rise* clock_branch_* clock_tap_* axi_clock_rise* axi_clock_branch_* axi_clock_tap_*}
 set queue {}
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
@@ -113,6 +114,18 @@ while {[llength $queue] > 0} {
       }
     }
   }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach pattern $trunk_drivers {
+        if {[string match $pattern [[$iterm getInst] getName]]} {
+          set kind trunk
+        }
+      }
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    set kind trunk
+  }
   dict set clock_nets [$net getName] $kind
 }
 
@@ -131,6 +144,7 @@ foreach inst [$block getInsts] {
     break
   }
 }
+set trunk_count [llength [lsearch -all [dict values $clock_nets] trunk]]
 set tree_count [llength [lsearch -all [dict values $clock_nets] tree]]
 set sink_count [llength [lsearch -all [dict values $clock_nets] sink]]
 if {$tree_count == 0 || $sink_count == 0} {
@@ -203,15 +217,14 @@ proc render {} {
       gui::highlight_inst [$inst getName] $group
     }
   }
-  # The tree's upper levels are selected rather than highlighted, because the
-  # selection is drawn opaque and two pixels wide while highlight groups are
-  # translucent.
+  # The trunk is selected rather than highlighted, because the selection is
+  # drawn opaque and two pixels wide while highlight groups are translucent.
   gui::set_display_controls "Misc/Highlight selected" visible true
   dict for {net kind} $clock_nets {
-    if {$kind eq "tree"} {
-      gui::selection_add_net $net
-    } else {
-      gui::highlight_net $net 0
+    switch $kind {
+      trunk { gui::selection_add_net $net }
+      tree { gui::highlight_net $net 7 }
+      default { gui::highlight_net $net 0 }
     }
   }
 
@@ -240,8 +253,9 @@ proc render {} {
     lappend macro_entries $colour "$label ([llength [dict get $macros $name]])"
   }
   set wire_entries {
-    "#ffff00" "clock, port to buffers and clock gates"
-    "#20c020" "clock, last level to registers, SRAMs and tiles"
+    "#ffff00" "clock trunk, pins to taps and tile clock pins"
+    "#4a5ad8" "local trees, taps to leaf drivers"
+    "#20c020" "clock, leaf drivers to registers and SRAMs"
     "#707070" "signal routing, M1 to M7"
   }
   set x 4
@@ -283,5 +297,5 @@ if {$render_error ne ""} {
 if {![file exists $png_file] || [file size $png_file] == 0} {
   stop "no image was written to $png_file"
 }
-puts "top_picture: [dict size $clock_nets] clock nets ($tree_count to buffers or clock gates, $sink_count to sinks), [llength $tiles] tiles, [llength [concat {*}[dict values $macros]]] macros"
+puts "top_picture: [dict size $clock_nets] clock nets ($trunk_count trunk, $tree_count local tree, $sink_count to sinks), [llength $tiles] tiles, [llength [concat {*}[dict values $macros]]] macros"
 puts "top_picture: wrote $png_file ([file size $png_file] bytes)"
