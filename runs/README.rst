@@ -56,3 +56,6 @@ figures against the specification.
    "cras_top route 9 ECO B (scratch: one-corner reference, arc penalty, balance)", "GDS, sign-off", 1.37, 0.0, 1.24, 0, 0, 7830.5, "17,038 / 789 / 3,596", cras_top_route_9_eco.rst
    "cras_tile route 10 (clean run 5)", "GDS, sign-off", 1.1, 0.0, 15.7, 0, 0, "", "2,947 / 138 / 1,013", release_5.rst
    "cras_top route 10 (clean run 5)", "GDS, sign-off", 1.43, 0.0, 1.22, 0, 0, 7830.7, "17,041 / 789 / 3,596", release_5.rst
+   "flat check reference (clean run 5's data, flat sessions)", "flat timing", -36.1, -54.0, -1.85, "", "", "", "", flat_check_reference.rst
+   "cras_top scan links (clean run 5's floorplan, stitching and mending)", "detailed placement", "", "", "", "", "not routed", "", "", cras_top_scan_links.rst
+   "cras_top clock tree 7 (scripted structure, clean run 5's placement)", "global route", -23.1, -359.3, -7.9, 0, "not routed", "", "11,280 / 492 / ", cras_top_clock_7.rst
