@@ -81,6 +81,19 @@ clock cells                                   19 named, 653     492
                                               builder's
 ============================================= ================= =================
 
+Hold buffers by class at the global route (``scripts/hold_classes.py``),
+against clean run 5's final database:
+
+============== ============= ================================
+class          clean run 5   this structure, global route
+============== ============= ================================
+scan link      10,532        7,534 (328 between regions)
+SRAM input     2,363         1,638
+port           800           606
+functional     3,346         1,502 (288 between regions)
+total          17,041        11,280
+============== ============= ================================
+
 The global-route column of this structure is the session before the size
 floor. Its worst setup paths are inside the head's divider
 (``u_divider.ry[0][256]`` to ``qy_part[0][384]``, -23.1 ps), where launch
