@@ -127,13 +127,13 @@ export CRAS_PAD_BUFFER = BUFx4_ASAP7_75t_L
 export CRAS_PAD_WINDOW = 10
 export CRAS_CLOCK_WINDOW = 3
 export CRAS_TRIM_ROUNDS = 4
-# The smallest sizes keep clock-pin slew at TT within the global route's
-# check: gate copies sized down to ICGx2 and ICGx3 read up to 75 ps there.
-export CRAS_LEAF_SIZES = BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
-  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+# No buffer or gate copy is sized below its first size, so an early one takes
+# pads: gate copies sized down to ICGx4 read 111.7 ps of clock-pin slew at SS
+# at the global route and left the head's subdivider 41 ps short of setup,
+# and copies at ICGx2 and ICGx3 up to 75.5 ps at TT.
+export CRAS_LEAF_SIZES = BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-export CRAS_GATE_SIZES = ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L \
-  ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+export CRAS_GATE_SIZES = ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 # Layer RC of the estimates from the tree on: the extraction rules' values
 # where the platform's read the long M2 nets too slow.
 export LAYER_PARASITICS_FILE = $(CRAS_TOP_SCRIPTS)/layer_rc_estimate.tcl
