@@ -122,20 +122,18 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.inputs $(TOP_BUILD)/place.done $(TILE_BU
 	@touch $@
 
 # GLOBAL ROUTE
-# The detailed route starts only from a global route without overflow and
-# with timing nearly met. With the extraction rules' layer RC
-# (layer_rc_estimate.tcl) the estimate read route 3's stall loop within 5% of
-# extraction and its worst paths within about 22 ps either way (run record
-# Global-route parasitics against extraction). The floors take that error
-# and the repair's 10 ps setup margin. The first run with them read +7.0 ps
-# of setup and -3.5 ps of hold. The worst hold at global route is now on
-# pix_ready's paths to the head select copies, whose window between hold at
-# FF and setup at SS is about 27 ps in this estimate: clean run 2 read
-# -9.6 ps there and +0.9 ps after the ECO stage, and sign-off met hold at FF.
-# The first run with the fan-out limit read -11.0 ps there; the floor leaves
-# that gain of about 10 ps from global route to the ECO a few ps of room.
-TOP_GRT_SETUP_FLOOR := -30
-TOP_GRT_HOLD_FLOOR  := -15
+# The detailed route follows only if this shows no overflow and timing nearly
+# met. With the extraction rules' layer RC (layer_rc_estimate.tcl) the
+# estimate read route 3's stall loop within 5% of extraction and its worst
+# paths within about 22 ps either way (run record Global-route parasitics
+# against extraction). On the scripted clock structure the global route reads
+# setup -23.1 to -29.7 ps at SS, on register paths inside the head whose
+# launch and capture sit on different leaves, and hold -7.9 to -12.7 ps at FF
+# (run record Top clock tree 7). Clean runs gained 11 to 45 ps of setup from
+# the global route to sign-off, and the ECO stage mends hold of a few ps, so
+# the floors are -40 ps of setup and -20 ps of hold.
+TOP_GRT_SETUP_FLOOR := -40
+TOP_GRT_HOLD_FLOOR  := -20
 
 $(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.inputs FORCE
 	$(call content_stamp, cat $< flow/cras_top/post_grt.tcl flow/cras_top/clock_slew_grt.tcl; $(call top_config_section,ROUTING))
