@@ -58,4 +58,4 @@ figures against the specification.
    "cras_top route 10 (clean run 5)", "GDS, sign-off", 1.43, 0.0, 1.22, 0, 0, 7830.7, "17,041 / 789 / 3,596", release_5.rst
    "flat check reference (clean run 5's data, flat sessions)", "flat timing", -36.1, -54.0, -1.85, "", "", "", "", flat_check_reference.rst
    "cras_top scan links (clean run 5's floorplan, stitching and mending)", "detailed placement", "", "", "", "", "not routed", "", "", cras_top_scan_links.rst
-   "cras_top clock tree 7 (scripted structure, clean run 5's placement)", "global route", -23.1, -359.3, -7.9, 0, "not routed", "", "11,280 / 492 / ", cras_top_clock_7.rst
+   "cras_top clock tree 7 (scripted structure, clean run 5's placement)", "global route", -29.7, -172.0, -12.7, 0, "not routed", "", "10,894 / 511 / ", cras_top_clock_7.rst

@@ -47,42 +47,62 @@ What the first sessions showed
   outside the halo beside the pins and hang one level higher.
 * Gate copies sized down to ``ICGx2`` and ``ICGx3`` by the trim read up to
   75.5 ps of clock-pin slew at TT at the global route, and the stage's slew
-  repair made the worst pin worse (66.8 ps before, 75.5 ps after). The sizes
-  now start at ``BUFx4`` and ``ICGx4``.
+  repair made the worst pin worse (66.8 ps before, 75.5 ps after). With the
+  sizes starting at ``BUFx4`` and ``ICGx4`` the subdivider's copies went down
+  to ``ICGx4`` and read 111.7 ps of clock-pin slew at SS at the global route,
+  which put ``curve3[20]`` 77 ps after ``diff_y0[16]`` and left that path
+  -41.4 ps of setup. No buffer or gate copy is now sized below its first size
+  (``BUFx8``, ``ICGx6p67DC``), and an early one takes a pad instead.
 
 Results
 -------
 
-::
+The last session (sizes never below the first, commit 7a49edd)::
 
     [INFO FLW-0974] clock_pads: 23 pads, target 514.2 ps, ends head 519.1, ...
-    [INFO FLW-0976] clock_pads: ends after trim head 515.3, column0 513.2, column1 513.4,
-      column2 515.2, column3 516.4, east 512.2, axi 515.5, tile0 512.4, ... tile7 512.2
-    [INFO FLW-0945] post_cts: registers' mean arrival 516.7 ps at slow, 323.6 ps at fast
-    [INFO FLW-0947] post_cts: SRAM clock pins late 544.6 to 558.4 ps, early 297.5 to 321.9 ps
+    [INFO FLW-0975] clock_pads: leaf round 3, means -22.5 to 17.9 ps from the target, 45 resized
+    [INFO FLW-0976] clock_pads: ends after trim head 516.1, column0 514.7, column1 509.4,
+      column2 515.1, column3 514.5, east 516.9, axi 513.3, tile0 512.4, ... tile7 512.2
+    [INFO FLW-0944] 4_cts: tile clock pins within 2.0 ps, register insertion 516.9 ps at slow
+    [INFO FLW-0957] clock_slew_grt: 7 clock buffers; worst register clock-pin slew at typical
+      60.8 ps (u_head.u_split.u_divider.dy[0][260]$_DFF_P_/CLK) before, 52.7 ps (...) after
+    [INFO FLW-0943] 5_1_grt: setup WNS -29.7 ps TNS -172.0 ps at slow, stall loop slack 79.6 ps,
+      hold WNS -12.7 ps TNS -83.5 ps at fast
+    [INFO FLW-0944] 5_1_grt: tile clock pins within 8.3 ps, register insertion 530.9 ps at slow
 
-The top's 7,630 register clock pins below the leaf drivers (tree stage of
-the session before the size floor) lay from 483.9 to 561.7 ps, with 98% of
-them between 498.8 and 538.8 ps (1st and 99th percentile) about a mean of
+In the session before the size floor, the top's 7,630 register clock pins
+below the leaf drivers lay at the tree stage from 483.9 to 561.7 ps, with 98%
+of them between 498.8 and 538.8 ps (1st and 99th percentile) about a mean of
 516.7 ps.
 
 ============================================= ================= =================
 figure                                        clean run 5       this structure
 ============================================= ================= =================
-register insertion, tree stage                763.7 ps          516.7 ps
-register insertion, global route              790.2 ps          535.7 ps
+register insertion, tree stage                763.7 ps          516.9 ps
+register insertion, global route              790.2 ps          530.9 ps
 tile clock pins, tree stage                   within 20.8 ps    within 2.0 ps
-tile clock pins, global route                 within 28.8 ps    within 1.7 ps
-setup WNS, global route (slow)                -9.5 ps           -23.1 ps
-hold WNS, global route (fast)                 -10.9 ps          -7.9 ps
-stall loop, global route                      +56.9 ps          +83.9 ps
-hold buffers at global route                  17,041            11,280
-clock cells                                   19 named, 653     492
+tile clock pins, global route                 within 28.8 ps    within 8.3 ps
+setup WNS, global route (slow)                -9.5 ps           -29.7 ps
+hold WNS, global route (fast)                 -10.9 ps          -12.7 ps
+stall loop, global route                      +56.9 ps          +79.6 ps
+worst clock-pin slew at TT, global route      74.4 ps, 45.2     60.8 ps, 52.7
+(before and after the slew repair)            ps after          ps after
+hold buffers at global route                  17,041            10,894
+clock cells                                   19 named, 653     511
                                               builder's
 ============================================= ================= =================
 
-Hold buffers by class at the global route (``scripts/hold_classes.py``),
-against clean run 5's final database:
+The worst setup paths are inside the head's divider (``u_divider.dy[0][176]``
+to ``rx[0][215]``, -29.7 ps), where launch and capture sit on different
+leaves of the head's tree, and the worst hold is -12.7 ps on the same unit.
+The flow's floors at the global route were -30 and -15 ps, so the run passed
+them by 0.3 ps. Clean runs have gained 11 to 45 ps of setup from the global
+route to sign-off, so the floors are now -40 and -20 ps (commit 4adb32c),
+and clean run 6 routes the structure.
+
+Hold buffers by class at the global route (``scripts/hold_classes.py``) in
+the session before the size floor (11,280 in all), against clean run 5's
+final database:
 
 ============== ============= ================================
 class          clean run 5   this structure, global route
@@ -94,18 +114,11 @@ functional     3,346         1,502 (288 between regions)
 total          17,041        11,280
 ============== ============= ================================
 
-The global-route column of this structure is the session before the size
-floor. Its worst setup paths are inside the head's divider
-(``u_divider.ry[0][256]`` to ``qy_part[0][384]``, -23.1 ps), where launch
-and capture sit on different leaves of the head's tree, and its worst hold
-is -7.9 ps on the same unit. Both are within the global route's floors
-(-30 and -15 ps).
-
 Not done or not read here
 -------------------------
 
 * No detailed route, extraction or sign-off of this structure in a scratch
-  build; clean run 6 routes it.
+  build. Clean run 6 routes it.
 * The spread of registers about their mean at the global route and at FF
   was not read per register in this run, only the means and the tile pins.
 * The gate level's trim leaves buffers up to about 22 ps off the target and
