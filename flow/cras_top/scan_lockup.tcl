@@ -163,6 +163,7 @@ namespace eval top_lockup {
       error "scan_lockup: no free site for [$inst getName] in region $region"
     }
     lassign $best site row_y orientation
+    $inst setPlacementStatus PLACED
     $inst setOrient $orientation
     $inst setLocation $site $row_y
     $inst setPlacementStatus FIRM

@@ -195,6 +195,7 @@ namespace eval top_scan {
     set output [odb::dbNet_create $block "${name}_q"]
     [$latch findITerm Q] connect $output
     lassign [legal_site {*}$position $region] x y orientation
+    $latch setPlacementStatus PLACED
     $latch setOrient $orientation
     $latch setLocation $x $y
     $latch setPlacementStatus FIRM
