@@ -74,15 +74,25 @@ every other run that decided something.
 These items stand in `signoff/pending`, with the figures of clean run 5
 (commit f1e47d1):
 
-- Flat timing across the hierarchy: setup -36 ps at SS on 11 endpoints, the
-  broadcast among them (the tile's capture clock 35 ps earlier than the
-  top's launch), and hold -9 ps at FF on 13 endpoints from `pix_ready` to the
-  head select copies, which sign-off meets by 1.22 ps. The stall loop meets
-  by +39 ps.
+- Flat timing across the hierarchy: setup -36 ps at SS on the broadcast (the
+  tile's capture clock 35 ps earlier than the top's launch) and hold -1.85 ps
+  at FF on five paths between the levels. With the port budgets counted from
+  the top's own registers' mean, as sign-off counts them, `pix_ready` reads as
+  sign-off does (run record Flat check reference). The stall loop meets by
+  +39 ps.
 - Clock skew across the hierarchy: 245.7 ps at SS and 144.3 ps at FF against
-  100 ps, and the tile clock pins spread 37.2 and 28.4 ps against 20 ps. The
-  top's clock tree is still the tree builder's, and the scripted trunk of the
-  specification (section Clock tree) is not built.
+  100 ps, and the tile clock pins spread 37.2 and 28.4 ps against 20 ps, on
+  the tree builder's tree.
+
+The top's clock is now the structure of the specification's Clock tree
+section, built by script: the pins at the middle of the south edge, a rise,
+six branches of one length, six taps carrying the tile clock pins, and local
+trees of one depth (run record Top clock tree 7). On clean run 5's placement
+it read the tile clock pins within 2.0 ps and a register insertion of
+516.9 ps at SS at the tree stage, and 10,894 hold buffers at the global route
+against 17,041. The scan chains now run along the spine with lockup latches
+between clock regions (run record Top scan links). Neither has been routed
+and signed off in a clean run yet, so the figures above stand.
 
 ## Build
 
