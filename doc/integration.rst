@@ -55,11 +55,17 @@ The top's figures are from the sign-off of top route 3 (commit 7ca43d5), so
 and 12.9 ps at FF. The tile's figures are from its timing views of tile ECO 1
 (commit 09133b3). The flat clock check across the hierarchy reads a mean of
 685.7 ps at SS and 415.5 ps at FF over the registers of both levels (commit
-9f195de). The timing views of both levels carry these delays. The
-specification plans a new clock tree for the top, with the clock pins moved
-to the middle of the south edge, which will change the insertion to about
-411 ps at SS and the pin map. The views handed over now are those of the
-release run.
+9f195de). The timing views of both levels carry these delays. The views
+handed over now are those of the release run.
+
+From commit 74f3e2d on, the top's clock is the scripted structure of the
+specification's Clock tree section, and ``clk`` and ``axi_clk`` enter at the
+middle of the south edge, on M5 in the channel between tile columns 1 and 2
+(x = 341.39 and 341.29 um in the placement of clean run 6). On clean run 5's
+placement that structure read a mean register arrival of 516.9 ps at SS and
+324.0 ps at FF at the tree stage and 530.9 ps at SS at the global route (run
+record Top clock tree 7). These change the pin map below and the insertion
+above once a release is built from it.
 
 Both clocks are created at time zero at their pins, so the block's
 constraints assume no skew between the rising edges of ``clk`` and
