@@ -610,7 +610,7 @@ Structure of the top's tree
      leaf drivers within 60 um;
   4. the leaf drivers: the stage gate copies, a ``BUFx8_ASAP7_75t_L`` for each
      group of at most 32 ungated registers within 20 um, and a
-     ``BUFx16f_ASAP7_75t_L`` fixed just outside each SRAM's halo beside its
+     ``BUFx16f_ASAP7_75t_L`` placed just outside each SRAM's halo beside its
      clock pins. Two 25 fF clock pins make that leaf about a stage slower
      than the others, so it hangs on the top level and skips the gate
      level.

@@ -404,7 +404,7 @@ proc clock_structure::local_tree {name entries tap_net} {
     } else {
       set x [expr {[cras::um [$box xMin]] - $halo - $width - 0.2}]
     }
-    set net [buffer clock_leaf_${name}_$index $::env(CRAS_SRAM_LEAF_BUFFER) [[lindex $pins 0 0] getNet] $x $y FIRM]
+    set net [buffer clock_leaf_${name}_$index $::env(CRAS_SRAM_LEAF_BUFFER) [[lindex $pins 0 0] getNet] $x $y]
     foreach load $pins {
       [lindex $load 0] disconnect
       [lindex $load 0] connect $net

@@ -1,0 +1,50 @@
+Clean run 6: the scripted clock structure and the scan links in one build
+=========================================================================
+
+Clean run 6 is the first ``make -k -j2 signoff`` with the top's clock built
+by script (run record Top clock tree 7) and the scan chains latched between
+clock regions (run record Top scan links). It started from a fresh clone of
+commit 4adb32c with an empty build folder at 21:06.
+
+The top's detailed placement stopped in the lockup mending::
+
+    [ERROR ODB-0360] Attempt to change the orientation of FIRM instance scan_lockup_0_0
+    Error: detail_place.tcl, 42 ODB-0360
+
+The stitching fixes its latches at their sites, and the mending moved one
+that had left its region without releasing it first. Commit 22f34ce releases
+a latch before it moves. The same checkout was brought to 22f34ce and
+``make -k -j2 signoff`` ran again at 22:28. The tile's stages were not run
+again, since none of their inputs changed (the flow's content stamps), and the
+top ran from its pin placement on. Two earlier starts, at 12761e5 and
+7a49edd, were stopped in the tile's stages when scratch sessions showed the
+causes in run record Top clock tree 7 (gate copies sized down to ``ICGx4``,
+then the global route's floors).
+
+Tile
+----
+
+The tile is clean run 5's, stage for stage (the same views to the last
+figure)::
+
+    [INFO FLW-0931] views: slow, insertion delay 183.1 ps, setup WNS 17.1 ps, hold WNS 35.0 ps
+    SIGNOFF PASS cras_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/cras_tile.toml --release`` on the same build::
+
+    SIGNOFF PASS cras_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Top
+---
+
+::
+
+    [INFO FLW-0911] scan_stitch: 7931 core flops in chains 0 to 15 (by region 2105/2995/59/83/2074/615),
+      60 axi_clk flops in chain 16, 81 lockup latches
+    [INFO FLW-0913] scan_lockup: 118 latches added, every link between regions latched on its launching side
+    [INFO FLW-0925] clone_clock_gates: 15 of 15 clock gates cloned into 285 copies, at most 40 sinks each
+    [INFO FLW-0974] clock_pads: 24 pads, target 516.7 ps, ...
+    [INFO FLW-0976] clock_pads: ends after trim head 518.5, column0 517.2, column1 515.9, column2 512.0,
+      column3 516.1, east 514.3, axi 515.4, tile0 514.8, tile1 515.8, tile2 516.4, tile3 514.4, ...
+    [INFO FLW-0945] post_cts: registers' mean arrival 518.8 ps at slow, 325.9 ps at fast
+    [INFO FLW-0947] post_cts: SRAM clock pins late 546.0 to 555.7 ps, early 298.0 to 326.4 ps
