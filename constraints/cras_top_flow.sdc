@@ -91,6 +91,16 @@ set_input_delay {*}$axi_outside -max 1000 [get_ports {scan_in[16]}]
 set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$axi_outside -max 1000 [get_ports {scan_out[16]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[16]}]
+# A lockup latch passes scan data while its clock is low, so at the functional
+# period its path to the next scan input has half a cycle, and clean run 6's
+# tree stage read -179.9 ps there on a 500 um link. Only shift mode uses that
+# path, at 10 ns, where the sign-off shift constraints time its setup and the
+# scan shift simulation passes through every latch. Its setup is not timed
+# here; its hold is. The latches exist from the scan stitching on.
+set lockup_latches [get_cells -quiet scan_lockup*]
+if {[llength $lockup_latches] > 0} {
+  set_false_path -setup -from $lockup_latches
+}
 
 # RESETS
 # rst_n and axi_rst_n are asynchronous and reach only their two-flop synchronizers.

@@ -16,7 +16,16 @@ that had left its region without releasing it first. Commit 22f34ce releases
 a latch before it moves. The same checkout was brought to 22f34ce and
 ``make -k -j2 signoff`` ran again at 22:28. The tile's stages were not run
 again, since none of their inputs changed (the flow's content stamps), and the
-top ran from its pin placement on. Two earlier starts, at 12761e5 and
+top ran from its pin placement on. The tree stage then stopped on a legalization check::
+
+    [WARNING DPL-0005] Overlap check failed (1).
+     clock_leaf_head_51 (BUFx24_ASAP7_75t_L) overlaps PHY_EDGE_ROW_428_3_Right_5492 (TAPCELL_ASAP7_75t_L)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+An SRAM leaf was fixed at its site as a ``BUFx16f`` and the trim widened it
+to ``BUFx24``. Commit b26ea94 leaves SRAM leaves to the legalizer, and the
+run went on from the top's tree stage at 23:04 in the same way. Two earlier
+starts, at 12761e5 and
 7a49edd, were stopped in the tile's stages when scratch sessions showed the
 causes in run record Top clock tree 7 (gate copies sized down to ``ICGx4``,
 then the global route's floors).
