@@ -913,6 +913,10 @@ of hold buffers:
   apart at FF within the Skew budget. The flow's hold repair covers that
   segment like any link inside a region, since the flow's constraints leave
   ``scan_en`` free.
+* At the functional period a latch's path to the next scan input has half a
+  cycle. Only shift mode uses it, at 10 ns, so the flow's constraints leave
+  its setup untimed and keep its hold, and the sign-off shift mode times
+  both.
   The scan shift simulation passes through the latches with every clock pin
   lagging 0.2 ns per region eastwards.
 

@@ -24,8 +24,24 @@ top ran from its pin placement on. The tree stage then stopped on a legalization
 
 An SRAM leaf was fixed at its site as a ``BUFx16f`` and the trim widened it
 to ``BUFx24``. Commit b26ea94 leaves SRAM leaves to the legalizer, and the
-run went on from the top's tree stage at 23:04 in the same way. Two earlier
-starts, at 12761e5 and
+run went on from the top's tree stage at 23:04 in the same way. Its tree stage
+then read::
+
+    [INFO FLW-0943] 4_cts: setup WNS -179.9 ps TNS -1518.9 ps at slow, stall loop slack -36.2 ps,
+      hold WNS 17.4 ps TNS 0.0 ps at fast
+    [INFO FLW-0944] 4_cts: tile clock pins within 2.1 ps, register insertion 518.8 ps at slow
+
+The two worst paths started at lockup latches (``scan_lockup_5_placed_32`` to
+``u_out_fifo.row_pop``, -179.9 ps): the flow's constraints time scan links
+at the functional period with ``scan_en`` free, and a latch passes its data
+at the falling edge, so such a link has half a cycle. Commit 857d3db leaves
+setup from the latches untimed in the flow's constraints (shift mode alone
+uses these paths, at 10 ns, and sign-off's shift mode times them). That
+changes the flow's constraints, which every top stage reads, so the top ran
+again from synthesis at 23:19. The next paths in that report were
+``seg_valid`` into ``u_head.u_seg_in.entry[1]`` at -56.4 ps, and the stall
+loop at -36.2 ps, before the global route's repair. Two earlier starts, at
+12761e5 and
 7a49edd, were stopped in the tile's stages when scratch sessions showed the
 causes in run record Top clock tree 7 (gate copies sized down to ``ICGx4``,
 then the global route's floors).
