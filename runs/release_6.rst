@@ -73,3 +73,55 @@ Top
       column3 516.1, east 514.3, axi 515.4, tile0 514.8, tile1 515.8, tile2 516.4, tile3 514.4, ...
     [INFO FLW-0945] post_cts: registers' mean arrival 518.8 ps at slow, 325.9 ps at fast
     [INFO FLW-0947] post_cts: SRAM clock pins late 546.0 to 555.7 ps, early 298.0 to 326.4 ps
+
+From synthesis at 857d3db, the top's placement came out as before (the
+latches' setup does not steer the placer)::
+
+    [INFO FLW-0943] 4_cts: setup WNS -41.3 ps TNS -705.1 ps at slow, stall loop slack -41.3 ps,
+      hold WNS 17.4 ps TNS 0.0 ps at fast
+    [INFO FLW-0944] 4_cts: tile clock pins within 2.1 ps, register insertion 518.8 ps at slow
+    [INFO FLW-0957] clock_slew_grt: 3 clock buffers; worst register clock-pin slew at typical
+      67.9 ps (u_out_fifo.g_entry[9].entry_row[106]$_DFF_P_/CLK) before, 49.8 ps (...) after
+    [INFO FLW-0943] 5_1_grt: setup WNS 0.0 ps TNS 0.0 ps at slow, stall loop slack 49.2 ps,
+      hold WNS 2.2 ps TNS 0.0 ps at fast
+    [INFO FLW-0944] 5_1_grt: tile clock pins within 5.8 ps, register insertion 537.4 ps at slow
+
+The global route's repair met setup and hold, including the stall loop that
+the tree stage read at -41.3 ps. Hold buffers at the global route by class
+(``scripts/hold_classes.py`` on ``5_1_grt.odb``):
+
+============== ============= ============================================
+class          clean run 5   clean run 6, global route
+============== ============= ============================================
+scan link      10,532        7,971 (141 between regions, 310 flop to latch)
+SRAM input     2,363         1,245
+port           800           656
+functional     3,346         1,142 (232 between regions)
+total          17,041        11,014
+============== ============= ============================================
+
+============================================= ================= =================
+figure                                        clean run 5       clean run 6
+============================================= ================= =================
+register insertion, tree stage (SS)           763.7 ps          518.8 ps
+register insertion, global route (SS)         790.2 ps          537.4 ps
+tile clock pins, tree stage                   within 20.8 ps    within 2.1 ps
+tile clock pins, global route                 within 28.8 ps    within 5.8 ps
+setup WNS, global route (slow)                -9.5 ps           0.0 ps
+hold WNS, global route (fast)                 -10.9 ps          +2.2 ps
+stall loop, global route                      +56.9 ps          +49.2 ps
+worst clock-pin slew at TT, global route      45.2 ps           49.8 ps
+(after the slew repair)
+hold buffers, global route                    17,041            11,014
+============================================= ================= =================
+
+Not reached
+-----------
+
+The detailed route started at 00:04 and was still running when this record
+was written, so the run has no routed database, ECO stage, GDS, top sign-off,
+``--release`` run on the top, own checks or hand-off set. Its figures above
+are the flow's own estimates at the tree stage and the global route.
+Release 1.0 stays the release handed over. The top resumes from the
+detailed route at 857d3db, since the stages before it are stamped by their
+inputs.
