@@ -59,3 +59,5 @@ figures against the specification.
    "flat check reference (clean run 5's data, flat sessions)", "flat timing", -36.1, -54.0, -1.85, "", "", "", "", flat_check_reference.rst
    "cras_top scan links (clean run 5's floorplan, stitching and mending)", "detailed placement", "", "", "", "", "not routed", "", "", cras_top_scan_links.rst
    "cras_top clock tree 7 (scripted structure, clean run 5's placement)", "global route", -29.7, -172.0, -12.7, 0, "not routed", "", "10,894 / 511 / ", cras_top_clock_7.rst
+   "cras_tile route 11 (clean run 6)", "GDS, sign-off, --release", 1.1, 0.0, 15.7, 0, 0, "", "2,947 / 138 / 1,013", release_6.rst
+   "cras_top route 11 (clean run 6, scripted clock structure and lockup latches)", "global route (detailed route not finished)", 0.0, 0.0, 2.2, 0, "not routed", "", "11,014 / 432 / ", release_6.rst

@@ -87,12 +87,16 @@ These items stand in `signoff/pending`, with the figures of clean run 5
 The top's clock is now the structure of the specification's Clock tree
 section, built by script: the pins at the middle of the south edge, a rise,
 six branches of one length, six taps carrying the tile clock pins, and local
-trees of one depth (run record Top clock tree 7). On clean run 5's placement
-it read the tile clock pins within 2.0 ps and a register insertion of
-516.9 ps at SS at the tree stage, and 10,894 hold buffers at the global route
-against 17,041. The scan chains now run along the spine with lockup latches
-between clock regions (run record Top scan links). Neither has been routed
-and signed off in a clean run yet, so the figures above stand.
+trees of one depth (run record Top clock tree 7). The scan chains run along
+the spine with lockup latches between clock regions (run record Top scan
+links). Clean run 6 (run record Clean run 6, the top at commit 857d3db)
+carried both through the global route, where the flow read setup 0.0 ps and
+hold +2.2 ps, the stall loop +49.2 ps, the tile clock pins within 5.8 ps, a
+register insertion of 537.4 ps at SS (790.2 ps in clean run 5) and 11,014
+hold buffers (17,041). Its tile ended SIGNOFF PASS and, under `--release`,
+SIGNOFF PASS with 28 passed. Its detailed route had not finished when this
+was written, so the top has no sign-off, skew or flat-timing figure on the
+new structure, and the figures of clean run 5 above stand.
 
 ## Build
 
