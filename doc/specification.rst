@@ -646,7 +646,11 @@ Structure of the top's tree
   than ``ICGx6p67DC_ASAP7_75t_L`` where they drive few registers; the
   global route's slew check still holds their pins (below).
 * The stall's flag flops take their clock beside the nearest gate copy
-  (Early groups) and are left out of the leaf groups.
+  (Early groups) and are left out of the leaf groups. A flag whose gate
+  copies have all taken a pad moves behind the pads, to the clock input net
+  of the nearest gate copy, so that a gate stays beside it: on cras_top
+  route 14 both flags' net kept none, and they ran 49.6 ps before the
+  registers' mean at SS.
 * HB delay cells are not used for pads, because they scale 0.54 from SS to FF
   against the tile's 0.58.
 * No sink is moved after the structure is built, and no clock port carries a
@@ -662,7 +666,10 @@ Structure of the top's tree
   are routed again incrementally. Clean run 3's only clock-slew miss
   (72.9 ps at TT) was a leaf whose three far registers were reached through
   about 80 um of M2 and M3, and its global-route estimate read the same pins
-  at 72.6 to 74.3 ps.
+  at 72.6 to 74.3 ps. The buffer clocks its registers later, so the same
+  selection runs just before the global route's hold repair, and hold
+  endpoints on those registers, launched from a register that does not move
+  with them, take 30 ps more margin in that repair (Hold margins).
 * The ECO stage (``flow/cras_top/eco.tcl``) can still balance the tile clock
   pins by threshold swaps on the column branches' buffers, which keep every
   pin and wire, but acts only where the pins spread more than 16 ps at either
@@ -1009,12 +1016,20 @@ class (endpoint, launch)               tile (ps)  top (ps)
 scan link on one leaf driver           8          8
 scan link between leaf drivers         15         20
 functional path                        15         20
-SRAM input                                        20
+SRAM input                                        12
 port                                   15         15
 ====================================== ========== ==========
 
 The other classes read up to 9.1 ps (tile) and 34.4 ps (top) better before
-routing than extracted. The tile's 15 ps keep the 4 to 6 ps by which hold
+routing than extracted. SRAM inputs read up to 20 ps better at placement but
+at most 10.5 ps better on the global route, whose repair is the last before
+routing, so they take 12 ps; an input that the tree stage's repair leaves
+short on its coarser estimate is mended at the global route. At the global
+route, an endpoint on a register that the clock-pin slew pass will buffer
+(Clock tree), launched from one that it will not, takes 30 ps more: cras_top
+route 14's buffer clocked its registers about 30 ps later, and a scan link
+into one of them, repaired before the buffer went in, missed hold in
+sign-off by 0.86 ps at FF. The tile's 15 ps keep the 4 to 6 ps by which hold
 inside the tile reads worse in the flat timing than alone. The margins act
 through a ``set_min_delay`` of the difference on each endpoint, which adds
 exactly that much to its hold requirement, and live only while the repair

@@ -137,7 +137,7 @@ TOP_GRT_SETUP_FLOOR := -40
 TOP_GRT_HOLD_FLOOR  := -20
 
 $(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/cts.inputs FORCE
-	$(call content_stamp, cat $< flow/cras_top/post_grt.tcl flow/cras_top/clock_slew_grt.tcl flow/scripts/pre_grt.tcl; $(call top_config_section,ROUTING))
+	$(call content_stamp, cat $< flow/cras_top/post_grt.tcl flow/cras_top/clock_slew_grt.tcl flow/scripts/pre_grt.tcl flow/cras_top/pre_grt.tcl flow/scripts/hold_margins.tcl; $(call top_config_section,ROUTING))
 
 # The global route also loads the typical corner, at which clock_slew_grt.tcl
 # judges the clock-pin slew.

@@ -248,3 +248,69 @@ foreach level {clock_level clock_gates leaf} {
 }
 set ends [clock_pads::ends $region_names $tile_insertion]
 utl::info FLW 976 [format "clock_pads: ends after trim %s" [clock_pads::listing $ends]]
+
+# FLAGS BESIDE THEIR GATES
+# The flag flops take their clock from a gate copy's clock input net
+# (early_flags.tcl), so that the stall loop starts where it ends. The trim
+# above gives an early gate copy a pad in front of its clock input; once every
+# gate copy on a flag's net has one, the flag runs ahead of the gates by the
+# pads' delay (cras_top route 14: both flags on one head net, 49.6 ps before
+# the registers' mean at SS, with no gate left beside them). Such a flag moves
+# to the clock input net of the nearest gate copy reached from its net through
+# pads.
+proc clock_pads::gate_inputs_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found $iterm
+    } elseif {[string match clock_pad_* [$inst getName]]} {
+      set found [concat $found [gate_inputs_below [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $found
+}
+
+set flag_moves 0
+foreach pattern $::env(CRAS_EARLY_FLAGS) {
+  foreach inst [$clock_pads::block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    set beside 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+        && [[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+        set beside 1
+      }
+    }
+    if {$beside} {
+      continue
+    }
+    set gates [clock_pads::gate_inputs_below $net]
+    if {![llength $gates]} {
+      error "clock_pads: flag flop [$inst getName] has no clock gate on or below its clock net [$net getName]"
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set nearest_distance -1
+    foreach gate $gates {
+      lassign [[$gate getInst] getLocation] gate_x gate_y
+      set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+      if {$nearest_distance < 0 || $distance < $nearest_distance} {
+        set nearest $gate
+        set nearest_distance $distance
+      }
+    }
+    $clock disconnect
+    $clock connect [$nearest getNet]
+    utl::info FLW 989 "clock_pads: flag flop [$inst getName] moved from [$net getName] to [[$nearest getNet] getName] beside [[$nearest getInst] getName]"
+    incr flag_moves
+  }
+}
+utl::info FLW 990 "clock_pads: $flag_moves flag flops moved behind their gates' pads"

@@ -72,6 +72,7 @@ if { [llength $clock_pins] == 0 } {
 }
 lassign [worst_clock_slew $clock_pins $slew_scene] worst_before worst_before_pin
 set slow {}
+set slow_cells {}
 foreach pin $clock_pins {
   set slew [typ_clock_slew $pin $slew_scene]
   if { $slew <= $slew_limit } {
@@ -87,7 +88,15 @@ foreach pin $clock_pins {
     lassign [[$iterm getInst] getLocation] x y
   }
   dict lappend slow [$net getName] [list $iterm $x $y $slew]
+  lappend slow_cells [get_full_name [get_cells -of_objects $pin]]
   utl::info FLW 955 [format "clock_slew_grt: %s %.1f ps at typical on %s" [get_full_name $pin] $slew [$net getName]]
+}
+
+# Selection only (pre_grt.tcl, ahead of the global route's hold repair): the
+# registers that will get a buffer, and no edit.
+if { [info exists ::clock_slew_select_only] && $::clock_slew_select_only } {
+  set ::clock_slew_registers $slow_cells
+  return
 }
 
 set slew_buffers 0

@@ -149,13 +149,17 @@ export SETUP_SLACK_MARGIN = 10
 # than extracted (1% of links over 4.2 ps), and takes 8 ps, so that such a
 # link needs no buffer and the ECO stage's swaps mend the few that extraction
 # leaves short. Links between leaf drivers, functional paths and SRAM inputs
-# read up to 34, 32 and 20 ps better (1% over 23, 25 and 16 ps), and keep
-# 20 ps; ports read up to 13.7 ps better and take 15 ps.
+# read up to 34, 32 and 20 ps better at placement (1% over 23, 25 and 16 ps);
+# links between leaf drivers and functional paths keep 20 ps, and ports read
+# up to 13.7 ps better and take 15 ps. SRAM inputs read at most 10.5 ps better
+# on the global route (1% over 6.3 ps), where the last repair before routing
+# runs, and take 12 ps: inputs that the tree stage's repair leaves short on
+# its coarser estimate are mended there.
 export HOLD_SLACK_MARGIN = 8
-export CRAS_HOLD_MARGINS = scan_leaves 20 functional 20 sram 20 port 15
+export CRAS_HOLD_MARGINS = scan_leaves 20 functional 20 sram 12 port 15
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(SHARED_SCRIPTS)/pre_grt.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CRAS_TOP_SCRIPTS)/pre_grt.tcl
 # Clock nets that drive no register (the rise, branches, taps and the local
 # trees' upper levels) are routed on M6 and M7 alone, with the lowest
 # resistance of the signal layers (11.9 and 12.5 ohm/um against 18.0 to
@@ -169,6 +173,10 @@ export POST_GLOBAL_ROUTE_TCL = $(CRAS_TOP_SCRIPTS)/post_grt.tcl
 export CRAS_GRT_CLOCK_SLEW = 52
 export CRAS_GRT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export CRAS_GRT_CLOCK_GROUP = 45
+# Hold margin in ps added, in the global route's repair, to endpoints on the
+# registers that the clock-pin slew pass will buffer afterwards (pre_grt.tcl):
+# cras_top route 14's buffer clocked its registers about 30 ps later.
+export CRAS_GRT_SLEW_HOLD = 30
 
 # ECO
 # Hold slack in ps that the ECO stage's swaps aim at (eco.tcl), as the

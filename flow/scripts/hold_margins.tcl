@@ -44,17 +44,31 @@ proc hold_margins::class {path} {
   return functional
 }
 
-proc hold_margins::apply {} {
+# late: registers whose clock will come later after this repair (instance
+# name to ps). An endpoint on one of them, launched from a register that
+# does not move with it, takes that much more margin.
+proc hold_margins::apply {{late {}}} {
   variable pins
   set base $::env(HOLD_SLACK_MARGIN)
   set margins [dict create scan_leaf $base {*}$::env(CRAS_HOLD_MARGINS)]
-  set range [expr {[tcl::mathfunc::max {*}[dict values $margins]] + 40}]
+  set later [expr {[dict size $late] ? [tcl::mathfunc::max {*}[dict values $late]] : 0}]
+  set range [expr {[tcl::mathfunc::max {*}[dict values $margins]] + $later + 40}]
+  set late_count 0
   set by_extra [dict create]
   set counts [dict create]
   foreach path [find_timing_paths -path_delay min -slack_max $range -group_path_count 10000000 -endpoint_path_count 1] {
     set class [class $path]
     dict incr counts $class
     set extra [expr {[dict get $margins $class] - $base}]
+    if {[dict size $late]} {
+      set capture [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+      set start [get_property $path startpoint]
+      set launch [expr {[get_property $start is_port] ? "" : [get_full_name [get_cells -of_objects $start]]}]
+      if {[dict exists $late $capture] && ![dict exists $late $launch]} {
+        set extra [expr {$extra + [dict get $late $capture]}]
+        incr late_count
+      }
+    }
     if {$extra > 0} {
       dict lappend by_extra $extra [get_property $path endpoint]
     }
@@ -64,7 +78,7 @@ proc hold_margins::apply {} {
     set_min_delay $extra -to $endpoints
     set pins [concat $pins $endpoints]
   }
-  utl::info FLW 982 "hold_margins: endpoints within $range ps of hold by class: [lsort -stride 2 -index 0 $counts]; margins $margins ps"
+  utl::info FLW 982 "hold_margins: endpoints within $range ps of hold by class: [lsort -stride 2 -index 0 $counts]; margins $margins ps; $late_count endpoints on registers clocked later after the repair"
 }
 
 proc hold_margins::remove {} {
