@@ -104,10 +104,10 @@ Still open on main:
   clock into the copy; no routed run with that fix has been made.
 - Route 14 missed hold by 0.9 ps at FF on one scan link in an output FIFO
   entry: a clock-pin slew buffer, which the global route adds after its hold
-  repair, moved the capturing flop's clock 30 ps later, and the ECO stage's
-  swaps recovered only part of it (-12.6 to -0.9 ps). A hold repair after
-  those buffers stopped on EST-0104 (inconsistent parasitics state) in its
-  one try and was taken out again.
+  repair, moved the capturing flop's clock 30 ps later. The global route's
+  repair now finds those registers first and gives their endpoints 30 ps
+  more margin; a scratch global route read +3.1 ps of hold at FF where route
+  14's read -13.2 ps. No sign-off has run on that fix yet.
 - The top's hold buffers (4,577 against 4,000) and its own power (2.4%
   lower against 10%) miss what was aimed at: functional paths and SRAM
   inputs keep 20 ps of hold margin, since their estimates read up to 32 and
@@ -119,7 +119,9 @@ Still open on main:
   in Release 1.1, and missed by 1.3 and 3.8 ps in two of its three runs.
 - In route 14 both stall flag flops lost their clock gate from their clock
   net, since every gate copy on it took a pad, and the clock skew check
-  could not hold them to a gate.
+  could not hold them to a gate. The flags now move behind the pads to their
+  nearest gate copy's clock (specification, Clock tree); no sign-off has run
+  on that fix yet.
 
 ## Targets and results
 
@@ -160,9 +162,10 @@ every other run that decided something.
 
 ## Open
 
-Release 1.1 left nothing in `signoff/pending`; the rows there now are the
-misses of the scratch runs on main (section Since Release 1.1). What Release
-1.1 leaves open or thin:
+Nothing stands in `signoff/pending`: the flow on main carries fixes for the
+misses of the scratch runs (section Since Release 1.1), and their rows were
+taken out for the clean run of Release 1.2. What Release 1.1 leaves open or
+thin:
 
 - Clock insertion is 491.3 ps at SS over the top's `clk` registers against
   the plan's 411 ps (specification, Clock tree): the trunk to the taps takes
