@@ -661,12 +661,15 @@ Structure of the top's tree
   that reaches register clock pins, is routed as a signal,
   mostly on M2 and M3. Once the global route stands, every register clock
   pin whose slew at TT, estimated on the global route with the correlated
-  layer resistances, exceeds 52 ps gets a ``BUFx4_ASAP7_75t_L`` at the centre
+  layer resistances, exceeds 52 ps gets a ``BUFx12f_ASAP7_75t_L`` at the centre
   of the slow pins of its net (``clock_slew_grt.tcl``), and the changed nets
   are routed again incrementally. Clean run 3's only clock-slew miss
   (72.9 ps at TT) was a leaf whose three far registers were reached through
   about 80 um of M2 and M3, and its global-route estimate read the same pins
-  at 72.6 to 74.3 ps. The buffer clocks its registers later, so the same
+  at 72.6 to 74.3 ps. A ``BUFx4_ASAP7_75t_L`` there was too weak: on
+  cras_top route 15 one drove 31 registers of an output FIFO entry (about
+  25 fF) at 57.7 ps on its own output, and the far register read 64.5 ps in
+  sign-off at TT. The buffer clocks its registers later, so the same
   selection runs just before the global route's hold repair, and hold
   endpoints on those registers, launched from a register that does not move
   with them, take 30 ps more margin in that repair (Hold margins).
@@ -991,7 +994,9 @@ of hold buffers:
   (``scripts/lockup_links.tcl`` proves this on the final database). Clean
   run 6's routed database read -204.9 ps at SS there before.
   The scan shift simulation passes through the latches with every clock pin
-  lagging 0.2 ns per region eastwards.
+  lagging 0.2 ns per region eastwards, a region being the band of the core
+  that one of ``clk``'s local trees serves. Every ``axi_clk`` register lags
+  as the region of that clock's one tap, in the head, wherever it is placed.
 
 The RTL still joins each tile's chains, and the stitching replaces those
 joins.

@@ -170,12 +170,17 @@ export POST_GLOBAL_ROUTE_TCL = $(CRAS_TOP_SCRIPTS)/post_grt.tcl
 # route's estimate gets a leaf buffer (clock_slew_grt.tcl): the limit is
 # 60 ps, and clean run 3's estimate read its failing pins within 1.5 ps of
 # extraction.
+# The buffer is a BUFx12f: on cras_top route 15 a BUFx4 that took 31
+# registers of one output FIFO entry (21.4 to 24.9 fF, 9.7 fF of it wire)
+# gave 57.7 ps at its own output and 64.5 ps at the far register in
+# sign-off's extraction at TT, against the limit of 60.
 export CRAS_GRT_CLOCK_SLEW = 52
-export CRAS_GRT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export CRAS_GRT_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export CRAS_GRT_CLOCK_GROUP = 45
 # Hold margin in ps added, in the global route's repair, to endpoints on the
 # registers that the clock-pin slew pass will buffer afterwards (pre_grt.tcl):
-# cras_top route 14's buffer clocked its registers about 30 ps later.
+# cras_top route 14's BUFx4 clocked its registers about 30 ps later, and route
+# 15's 37 ps later at TT; the BUFx12f is faster.
 export CRAS_GRT_SLEW_HOLD = 30
 
 # ECO
