@@ -75,3 +75,5 @@ picture is in the README.
    "cras_top clock tree 8 B (clock inverters on the branches)", "tree stage", -38.3, -133.2, -25.8, "", "", "", "", cras_top_recovery.rst
    "cras_top route 13 (clock tree 8 C, three branch segments)", "GDS, sign-off", 3.44, 0.0, 7.69, 0, 0, 6853.7, "4,827 / 397 / 3,569", cras_top_recovery.rst
    "cras_top route 14 (clock tree 8 D, trunk on M6 and M7, cras_tile route 15)", "GDS, sign-off", 5.7, 0.0, -0.86, 0, "", "", "4,577 / 405 / 3,569", cras_top_recovery.rst
+   "cras_top route 15 (clock tree 8 E, flags behind pads, slew hold margin, SRAM 12 ps)", "GDS, sign-off", 4.7, 0.0, 2.8, 0, "0 (router); 1 V1.S.2 in sign-off", 6782.5, "3,853 / 406 / 3,567", cras_top_recovery.rst
+   "cras_top global route 16 (run E's tree, slew buffer BUFx12f)", "global route", 8.5, 0.0, 9.3, 0, "not routed", "", "", cras_top_recovery.rst

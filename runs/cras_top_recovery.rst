@@ -28,6 +28,10 @@ Runs
   column 0's branch). Routed clean; SIGNOFF PASS (below).
 * cras_top route 14 (clock tree 8 D): as run C with the clock layers set at
   the global route (below) and the tile of cras_tile route 15.
+* cras_top route 15 (clock tree 8 E): as run D with the three changes of
+  commit 5dc245f (below), from the tree stage on.
+* cras_top global route 16 (run F): run E's tree-stage database again
+  through the global route with the slew buffer a ``BUFx12f``.
 
 The clock layers
 ----------------
@@ -171,3 +175,110 @@ to clear overflow twice (about 27 minutes against 15).
 *cras_top route 14, drawn by ``scripts/top_picture.tcl`` from its final
 database: the trunk's M6 segments in orange, its M7 segments in yellow, and
 its segments on lower layers in orange with a yellow core.*
+
+Run E
+-----
+
+cras_top route 15 ran run D's setup (Release 1.1's floorplan and placement,
+the tile of cras_tile route 15) from the tree stage on, with three changes:
+
+* The stall flags follow their gate copies behind the trim's pads
+  (``flow/cras_top/clock_pads.tcl``): both moved to the clock net of
+  ``u_bcast.u_piece_gate.u_icg``'s pad::
+
+    [INFO FLW-0989] clock_pads: flag flop u_bcast.input_empty$_SDFF_PN0_ moved from clock_gates_head_14_net to clock_pad_u_bcast_u_piece_gate_u_icg_1_net beside u_bcast.u_piece_gate.u_icg
+    [INFO FLW-0990] clock_pads: 2 flag flops moved behind their gates' pads
+
+* The global route's repair finds the registers that the slew pass will
+  buffer and gives their endpoints 30 ps more hold margin
+  (``flow/cras_top/pre_grt.tcl``). The first attempt, a second hold repair
+  after the buffers, had stopped on EST-0104 (inconsistent parasitics
+  state). A test on the tile's tree-stage database reproduced that: after
+  a buffer added by database edits inside an incremental global route,
+  ``repair_timing -hold`` stopped with EST-0104, and the resizer's own
+  ``insert_buffer`` there crashed the session (SIGFPE in the detailed
+  placer's ``pointOffMacro``). So the repair stays where it was and takes
+  the later clock into account beforehand::
+
+    [INFO FLW-0991] pre_grt: 34 registers will take a clock-pin slew buffer after this repair
+    [INFO FLW-0982] hold_margins: ... 30 endpoints on registers clocked later after the repair
+    [INFO FLW-0943] 5_1_grt: setup WNS 8.5 ps TNS 0.0 ps at slow, stall loop slack 56.3 ps, hold WNS 3.1 ps TNS 0.0 ps at fast
+
+  Run D's global route read hold -13.2 ps at FF at the same point.
+* SRAM inputs take 12 ps of hold margin instead of 20 (specification, Hold
+  margins).
+
+============================== ============= ============= =============
+figure                         Release 1.1   route 14 (D)  route 15 (E)
+============================== ============= ============= =============
+setup at SS, flow final        0.0 ps        +5.7 ps       +4.7 ps
+hold at FF, flow final         +1.6 ps       -0.9 ps       +2.8 ps
+ECO swaps on the branches      4             0             0
+tile clock pins, flow final    7.1 ps        13.1 ps       10.6 ps
+register insertion, flow SS    491.3 ps      440.3 ps      445.6 ps
+hold buffers                   11,014        4,577         3,853
+  scan links                   7,971         632           638
+  SRAM inputs                  1,245         1,409         771
+  ports                        656           545           536
+  functional                   1,142         1,991         1,908
+placed cells, all levels       272,548       251,266       250,541
+top's own cells' power, TT     20.64 mW      not measured  19.80 mW
+block power (sign-off)         278.48 mW                   275.83 mW
+============================== ============= ============= =============
+
+The power is ``make power-breakdown`` on run E's final database with the
+activity of its own sign-off run: clock network 6.01 mW, registers
+7.88 mW, hold buffers 0.76 mW (Release 1.1: 1.42), combinational logic
+5.16 mW; the top's own cells 4.1% below Release 1.1.
+
+Sign-off (``signoff run`` in the scratch build, without ``--record``):
+26 checks passed; slack passed at every corner and mode (setup +4.7 ps,
+hold +2.8 ps). Four failed:
+
+* macros: the tile LEF's obstructions, as in run D (the reused floorplan).
+* record: cell area and excepted endpoints against Release 1.1's recorded
+  figures, since the run did not record.
+* clocks: ``slew/func/TT`` 64.489 ps against 60 at
+  ``u_out_fifo.g_entry[4].entry_row[105]``, 22 of 8,071 pins over. The slew
+  pass had put one ``BUFx4_ASAP7_75t_L`` in front of 31 registers of that
+  output FIFO entry. Read at TT on sign-off's extraction, the buffer's
+  input was 12.2 ps and its output 57.7 ps with 21.4 to 24.9 fF of load
+  (9.7 fF of it wire), so the buffer was too weak and the wire was not the
+  cause. Run D's two such buffers drove 32 and 19 registers and passed, by
+  less than the estimate's error.
+* drc: one marker of ``V1.S.2`` (corner-to-corner spacing of two V1 vias
+  with 5 nm M2 end caps, 23 nm) at (570.73, 114.65), among the output FIFO's
+  entry flops and gate copies, in the 257 of 1,281 windows that the deck
+  ran on. The router does not know that rule, and no earlier run's sample
+  held one. Nothing in the flow was changed for it.
+
+Own checks, run by hand on its build: lockup links pass (80 latches); flat
+timing passes at SS (setup +4 ps, hold +20 ps, stall loop +69 ps) and FF
+(setup +149 ps, hold +3 ps); clock skew passes, 82.9 ps at SS and 48.2 ps
+at FF across the hierarchy, tile clock pins 10.1 and 16.3 ps apart, with
+both flags held to their gate. The scan shift simulation passed 16 of 17
+chains: chain 16, the ``axi_clk`` chain of 60 flops, shifted 59. The
+simulation lagged every clock pin by the region its place falls in, and one
+``axi_clk`` register, ``u_regs.s_axi_rdata[29]``, lay east of the head,
+although one local tree from the head's tap clocks all of them
+(specification, Scan links: chain 16 has no latch for that reason).
+``scripts/scan_shift_regions.tcl`` now traces each clock pin to its port
+and gives every ``axi_clk`` register the region of that clock's tap; on the
+same netlist all 17 chains then passed. With one latch between the head and
+column 0 made a buffer in that netlist (``scan_lockup_0_link_0``), the
+simulation failed chain 0 (1,714 flops, 1,713 cycles) and passed the other 16.
+
+Run F
+-----
+
+Run E's tree-stage database through the global route again with
+``CRAS_GRT_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L``: the same three buffers
+went in (31, 2 and 1 registers), and the worst register clock-pin slew at
+TT read 49.9 ps after them on the estimate (run E: 63.6 ps), with hold
++9.3 ps at FF and setup +8.5 ps at SS::
+
+    [INFO FLW-0957] clock_slew_grt: 3 clock buffers; worst register clock-pin slew at typical 76.9 ps (u_out_fifo.g_entry[4].entry_row[105]$_DFF_P_/CLK) before, 49.9 ps (u_head.u_split.u_divider.adx[0][189]$_DFF_P_/CLK) after, limit here 52.0 ps
+    [INFO FLW-0943] 5_1_grt: setup WNS 8.5 ps TNS 0.0 ps at slow, stall loop slack 56.3 ps, hold WNS 9.3 ps TNS 0.0 ps at fast
+
+It was not routed further: the clean run of Release 1.2 started from that
+flow.
