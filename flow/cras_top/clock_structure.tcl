@@ -40,11 +40,67 @@ proc clock_structure::row_at {x y width} {
   return $best
 }
 
+# Cells that the detailed placer does not move (tap cells, macros, and the
+# trunk cells already placed), as boxes in um. A trunk cell takes the free
+# site nearest its point in its row: on Release 1.2's first clean run the
+# head's two taps (clk and axi_clk) landed on tap cells, and the tree
+# stage's placement check stopped the run (DPL-0033).
+proc clock_structure::fixed_boxes {} {
+  variable block
+  variable fixed
+  if {![info exists fixed]} {
+    set fixed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
+        set box [$inst getBBox]
+        lappend fixed [list [cras::um [$box xMin]] [cras::um [$box yMin]] [cras::um [$box xMax]] [cras::um [$box yMax]]]
+      }
+    }
+  }
+  return $fixed
+}
+
+proc clock_structure::free_at {x y width height} {
+  foreach box [fixed_boxes] {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 - 1e-4 && $x + $width > $x0 + 1e-4 && $y < $y1 - 1e-4 && $y + $height > $y0 + 1e-4} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc clock_structure::place {inst x y status} {
   variable site_width
-  set row [row_at $x $y [cras::um [[$inst getMaster] getWidth]]]
+  variable fixed
+  set width [cras::um [[$inst getMaster] getWidth]]
+  set height [cras::um [[$inst getMaster] getHeight]]
+  set row [row_at $x $y $width]
   lassign [$row getOrigin] row_x row_y
+  set row_box [$row getBBox]
   set x [cras::snap $x $site_width [cras::um $row_x]]
+  set y [cras::um $row_y]
+  if {$status ne "PLACED"} {
+    set found ""
+    for {set step 0} {$step <= 200 && $found eq ""} {incr step} {
+      foreach candidate [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
+        if {$candidate >= [cras::um [$row_box xMin]] && $candidate + $width <= [cras::um [$row_box xMax]]
+            && [free_at $candidate $y $width $height]} {
+          set found $candidate
+          break
+        }
+      }
+    }
+    if {$found eq ""} {
+      error "clock_structure: no free site for [$inst getName] within 200 sites of [format %.3f $x] um in its row"
+    }
+    if {$found != $x} {
+      utl::info FLW 992 [format "clock_structure: %s moved %.3f um along its row, off a fixed cell" [$inst getName] [expr {$found - $x}]]
+    }
+    set x $found
+    fixed_boxes
+    lappend fixed [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  }
   $inst setOrient [$row getOrient]
   $inst setLocation [cras::dbu $x] $row_y
   $inst setPlacementStatus $status
