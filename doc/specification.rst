@@ -592,7 +592,9 @@ Structure of the top's tree
   east strip's hairpin would leave the core, so its tap stands north of the
   band by the difference instead.
 * Each repeater and tap is fixed at a legal site of the row nearest its
-  drawn position, so the drawn lengths stand. At most four branch wires run
+  drawn position, so the drawn lengths stand; where a tap cell or an earlier
+  trunk cell covers that site, it takes the nearest free site along the row
+  (0.216 um for both head taps on the new tile's floorplan). At most four branch wires run
   side by side in a band. Every clock net that drives no register (the rise,
   the branches, the taps and the local trees' upper levels) is routed on M6
   and M7 alone, the signal layers of lowest resistance (11.9 and 12.5 ohm/um

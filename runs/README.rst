@@ -9,8 +9,9 @@ final netlist by ``scripts/buffer_counts.py``, by the names that each step
 gives its instances: ``hold<N>`` from hold repair, the tree builder's and our
 own clock buffers, and the resizer's design and timing repair.
 
-The release run, which built Release 1.0, and clean runs 2 to 7 are each one
-``make signoff`` from a clean clone; clean run 6's top was finished in its
+The release run, which built Release 1.0, and clean runs 2 to 8 are each one
+``make signoff`` from a clean clone (clean run 8 stopped in the top's tree
+stage, record ``release_8.rst``); clean run 6's top was finished in its
 checkout at a later commit, and clean run 7, which built Release 1.1, moved
 before its own checks to a commit that changed only the shift simulation's
 time limit and documents (records ``release_6.rst`` and ``release_7.rst``).
@@ -77,3 +78,6 @@ picture is in the README.
    "cras_top route 14 (clock tree 8 D, trunk on M6 and M7, cras_tile route 15)", "GDS, sign-off", 5.7, 0.0, -0.86, 0, "", "", "4,577 / 405 / 3,569", cras_top_recovery.rst
    "cras_top route 15 (clock tree 8 E, flags behind pads, slew hold margin, SRAM 12 ps)", "GDS, sign-off", 4.7, 0.0, 2.8, 0, "0 (router); 1 V1.S.2 in sign-off", 6782.5, "3,853 / 406 / 3,567", cras_top_recovery.rst
    "cras_top global route 16 (run E's tree, slew buffer BUFx12f)", "global route", 8.5, 0.0, 9.3, 0, "not routed", "", "", cras_top_recovery.rst
+   "cras_tile route 16 (clean run 8 b)", "GDS, sign-off, --release", 0.98, 0.0, 9.1, 0, 0, 3546.4, "1,084 / 138 / 1,010", release_8.rst
+   "cras_top route 17 (clean run 8 b)", "tree stage, stopped (DPL-0033, taps on tap cells)", "", "", "", "", "", "", "", release_8.rst
+   "cras_top route 18 (run G: clean run 8 b's build from the tree stage, trunk cells on free sites)", "GDS, sign-off", 5.6, 0.0, -0.16, 0, "0 (router); 1 V1.S.2 in sign-off", 6747.6, "3,477 / 446 / 3,558", cras_top_recovery.rst

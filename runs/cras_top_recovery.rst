@@ -32,6 +32,9 @@ Runs
   commit 5dc245f (below), from the tree stage on.
 * cras_top global route 16 (run F): run E's tree-stage database again
   through the global route with the slew buffer a ``BUFx12f``.
+* cras_top route 18 (run G): clean run 8 b's build (commit 8ae9a86's
+  floorplan and placement, with the tile of that run) from the tree stage
+  on, with the trunk-cell fix of commit 72239c6 (run record Clean run 8).
 
 The clock layers
 ----------------
@@ -282,3 +285,76 @@ TT read 49.9 ps after them on the estimate (run E: 63.6 ps), with hold
 
 It was not routed further: the clean run of Release 1.2 started from that
 flow.
+
+Run G
+-----
+
+Run G is the first top on the floorplan that the new tile's LEF gives, and
+so the nearest to what Release 1.2 would be: clean run 8 b's build, copied
+after it stopped in the tree stage, run on from there in a checkout of
+commit 72239c6 (``make top-final``, then ``signoff run`` without
+``--record`` and the own checks by hand). Both head taps moved 0.216 um off
+tap cells::
+
+    [INFO FLW-0992] clock_structure: clock_tap_head moved 0.216 um along its row, off a fixed cell
+    [INFO FLW-0992] clock_structure: axi_clock_tap_head moved 0.216 um along its row, off a fixed cell
+
+No register clock pin read over 52 ps at TT on the global route (49.8 ps
+worst), so the slew pass added no buffer. The global route read setup
++10.1 ps, hold +10.2 ps and the stall loop +44.2 ps; its hold repair added
+560 buffers (run E: 10). The ECO stage made 73 setup swaps to SLVT, three
+hold swaps and one clock swap, and none on the branches.
+
+============================== ============= ============= =============
+figure                         Release 1.1   route 15 (E)  route 18 (G)
+============================== ============= ============= =============
+setup at SS, flow final        0.0 ps        +4.7 ps       +5.6 ps
+sign-off setup, hold           0.0, +1.6 ps  +4.7, +2.8 ps +5.6, -0.16 ps
+tile clock pins, flow final    7.1 ps        10.6 ps       10.3 ps
+register insertion, flow SS    491.3 ps      445.6 ps      450.6 ps
+hold buffers                   11,014        3,853         3,477
+  scan links                   7,971         638           590
+  SRAM inputs                  1,245         771           646
+  ports                        656           536           562
+  functional                   1,142         1,908         1,679
+placed cells, all levels       272,548       250,541       250,183
+top's own cells' power, TT     20.64 mW      19.80 mW      19.78 mW
+  clock network                6.20          6.01          6.16
+  registers                    7.87          7.88          7.88
+  hold buffers                 1.42          0.76          0.60
+  combinational logic          5.15          5.16          5.14
+skew, hierarchy, SS / FF       95.9 / 60.6   82.9 / 48.2   67.8 / 43.4 ps
+tile clock pins, SS / FF       7.1 / 7.6     10.1 / 16.3   9.9 / 11.1 ps
+stall loop, flat, SS           +37 ps        +69 ps        +23 ps
+============================== ============= ============= =============
+
+The power is ``make power-breakdown`` on run G's final database with the
+activity of its own sign-off run, 4.2% below Release 1.1's top. The stall
+loop lost margin against run E because the flags now sit behind their
+gates' pads, as the specification states, instead of ahead of them.
+
+Sign-off (``signoff run``, commit 72239c6's checkout): clocks, macros,
+electrical, equivalence, gate simulation, LVS, IR drop, routing, power and
+the other checks pass but drc and record (below). Slack fails by 0.16 ps of hold at
+FF in the functional and shift modes on one endpoint::
+
+    fail hold/func/FF: -0.000158 ns (at least 0), scan_in[0] to u_counters.count_step_done[7]$_SDFF_PP0_/SI; 1 of 19368 endpoints miss, by 0.000158 ns in all
+
+The path is the port through its input buffer (``input1589``,
+``BUFx2_ASAP7_75t_R``, already the slowest threshold) to the first flop of
+chain 0. The ECO stage read it -2.95 ps, swapped the capturing flop's leaf
+buffer (``clock_leaf_head_49``) to SLVT and read +0.1 ps with its reference,
+short of sign-off by 0.26 ps; the final stage's report, counting from the
+tree stage's reference register, read -2.9 ps. Ports read up to 32.2 ps
+better on the global route than extracted (run record Hold margins by
+class), against their margin of 15 ps, so a port path into a scan input is
+the class with the least to spare.
+
+Own checks by hand on its build: flat timing passes at SS and FF (stall
+loop +23 ps at SS); clock skew passes, 67.8 ps at SS and 43.4 ps at FF
+across the hierarchy, tile clock pins 9.9 and 11.1 ps; the SLVT share is
+0.78%; the scan shift simulation passes all 17 chains through 80 lockup latches; the lockup latches' links pass. DRC failed on one marker of ``V1.S.2`` at (575.27, 120.59), again among
+the output FIFO's entry flops, as in run E; and record failed, since the run
+did not record. Sign-off ended ``SIGNOFF FAIL cras_top (not signed off): 26
+passed; failed: drc, slack, record``, with setup +5.582 ps, hold -0.158 ps,
+cell area 6,747.6 um2 and the block's power 275.82 mW.

@@ -47,81 +47,89 @@ Clean run 7). A fresh `make signoff` at b223034 alone was not run.
 ## Since Release 1.1
 
 The flow on main has changed since Release 1.1 to take back the area and
-power that closure spent, without giving up a sign-off item. Release 1.2 has
-not been built: no `make signoff` has run on these changes from a clean
-clone, and main is not signed off as a whole. What changed, each measured
-first on Release 1.1's databases:
+power that closure spent, without giving up a sign-off item. **Release 1.2
+has not been built.** Its clean run (clean run 8, run record Clean run 8)
+signed the tile off from a fresh clone (SIGNOFF PASS, 26 passed; `--release`
+27 passed) and stopped in the top's tree stage, where two trunk cells landed
+on tap cells of the new floorplan; the fix (commit 72239c6) came too late in
+the session for another full run. main is not signed off as a whole. What
+changed, each measured first on Release 1.1's databases:
 
 - Hold repair works to margins by class of endpoint (specification, Hold
-  margins). A scan link whose two flops share a leaf driver takes 8 ps; the
-  other classes keep 20 ps at the top (ports 15 ps) and take 15 ps in the
-  tile. The margins come from the difference between each estimate and
-  extraction on Release 1.1's final databases (run record Hold margins by
-  class).
+  margins). A scan link whose two flops share a leaf driver takes 8 ps; at
+  the top the other links and functional paths keep 20 ps, SRAM inputs take
+  12 ps and ports 15 ps; the tile takes 15 ps. The margins come from the
+  difference between each estimate and extraction on Release 1.1's final
+  databases (run record Hold margins by class).
+- The global route's hold repair gives 30 ps more margin to endpoints on the
+  registers that the clock-pin slew pass buffers afterwards, and that
+  buffer is a `BUFx12f_ASAP7_75t_L`.
 - After the clock tree, each tile chain is ordered by leaf group, and the
   top cuts each region's flops into the chains' shares by leaf group. A
   lockup latch now stands only where a link joins two taps: 80 instead of 199
   (specification, Scan links).
 - Every top clock net that drives no register is routed on M6 and M7, the
   rise, branch and tap nets under a rule with one free track on either side,
-  and the branches have three segments instead of four.
+  and the branches have three segments instead of four. Fixed trunk cells
+  take the nearest free site in their row.
+- The stall flags follow their gate copies behind the trim's pads, so that
+  a gate stays beside each flag (specification, Clock tree).
 - `make power-breakdown` reports the top's power at TT by group and unit
   (run record Power breakdown). Release 1.1's top takes 126.01 mW in its
   instances, 20.64 mW of it in its own cells; sign-off's 278.48 mW adds the
   eight tiles' own 88.48 mW and 64.00 mW of fixed macro figures.
 - The final stage reports its port figures one corner a session from
   sign-off's reference register, and the hand-off check runs without root.
+  The scan shift simulation lags every `axi_clk` register as the region of
+  that clock's one tap.
 
-Scratch runs on Release 1.1's floorplan and placement, each from the tree
-stage on (run records Hold margins by class and Top recovery runs).
-cras_top route 13 ran with Release 1.1's tile and left the trunk on M4 and M5,
-since the reused floorplan held the old clock layer range; route 14 ran with
-the tile of cras_tile route 15 and with the clock layers set at the global
-route, the flow as it stands except the lockup latches' clock behind gate
-copies.
+Scratch runs (run records Hold margins by class and Top recovery runs). Routes
+14 and 15 ran on Release 1.1's floorplan and placement from the tree stage
+on, with the tile of cras_tile route 15, which clean run 8 reproduced to the
+last digit. Run G took clean run 8's own build (commit 8ae9a86's floorplan
+and placement with the new tile) from the tree stage on with the trunk-cell
+fix, the flow of commit 72239c6.
 
-| figure | Release 1.1 | route 13 | route 14 | aimed at |
-|---|---|---|---|---|
-| tile sign-off | PASS, setup +1.1 ps | cras_tile route 15: PASS, setup +1.0 ps, hold +9.1 ps | the same tile | PASS |
-| top sign-off | PASS | 26 checks pass; power, IR drop and levels could not run in the scratch build's folders | hold -0.86 ps at FF on one scan link; the other checks that had finished passed | PASS |
-| top setup at SS, hold at FF (flow's final report, one corner) | 0.0, +1.6 ps | +3.4, +7.7 ps | +5.7, -0.9 ps | met |
-| hold buffers, tile | 2,947 | 1,084 | 1,084 | 1,500 |
-| hold buffers, top | 11,014 | 4,827 | 4,577 | 4,000 |
-| lockup latches | 199 | 80, only between taps | 80 | between taps |
-| placed cells, all levels | 272,548 | 251,510 | 251,266 | 258,000 |
-| register insertion at SS (flow's final report) | 491.3 ps | 485.9 ps | 440.3 ps | 450 ps |
-| tile clock pins after routing, before the ECO | 28.9 ps, 4 swaps | 31.3 ps, 3 swaps | 13.1 ps, no swap | 20 ps, no swap |
-| top's own cells' power at TT | 20.64 mW | 20.15 mW | not measured | 18.58 mW |
-| skew across the hierarchy | 95.9 ps SS, 60.6 ps FF | 67.8 ps SS, 54.0 ps FF | 73.2 ps SS, 44.9 ps FF; the check fails on the flag flops' reference gates | 95.9 ps SS, 100 ps FF |
-| flat timing, stall loop at SS | +37 ps | +61 ps | +82 ps; hold -1 ps at FF on the same link | met |
-| scan shift, top | 17 of 17 | 10 of 17 chains stop at a latch behind a gate copy (since fixed) | not run | every chain |
+| figure | Release 1.1 | route 14 | route 15 | run G | aimed at |
+|---|---|---|---|---|---|
+| tile sign-off | PASS, setup +1.1 ps | cras_tile route 15: PASS, setup +1.0 ps, hold +9.1 ps | the same tile | clean run 8's tile, equal to route 15; `--release` PASS | PASS |
+| top sign-off | PASS | hold -0.86 ps at FF on one scan link | 26 pass; clock-pin slew 64.5 ps at TT (buffer since made a BUFx12f), one V1.S.2 marker, and the reused floorplan's macros check fail | hold -0.16 ps at FF on `scan_in[0]` into chain 0's first flop; clocks, macros, LVS, IR drop, routing, power and the others that had finished pass ; one DRC marker, `V1.S.2`, fails as in route 15 | PASS |
+| top setup at SS, hold at FF (flow's final report) | 0.0, +1.6 ps | +5.7, -0.9 ps | +4.7, +2.8 ps | +5.6, -2.9 ps (sign-off -0.16 ps) | met |
+| hold buffers, tile | 2,947 | 1,084 | 1,084 | 1,084 | 1,500 |
+| hold buffers, top | 11,014 | 4,577 | 3,853 | 3,477 | 4,000 |
+| lockup latches | 199 | 80 | 80 | 80 | between taps |
+| placed cells, all levels | 272,548 | 251,266 | 250,541 | 250,183 | 258,000 |
+| register insertion at SS (flow's final report) | 491.3 ps | 440.3 ps | 445.6 ps | 450.6 ps | 450 ps |
+| tile clock pins after routing, ECO swaps on the branches | 28.9 ps, 4 swaps | 13.1 ps, none | 10.6 ps, none | 10.3 ps, none | 20 ps, no swap |
+| top's own cells' power at TT | 20.64 mW | not measured | 19.80 mW (-4.1%) | 19.78 mW (-4.2%) | 18.58 mW |
+| skew across the hierarchy | 95.9 ps SS, 60.6 ps FF | fails on the flags' reference gates | 82.9 ps SS, 48.2 ps FF | 67.8 ps SS, 43.4 ps FF | 95.9 ps SS, 100 ps FF |
+| flat timing, stall loop at SS | +37 ps | hold -1 ps at FF | passes, stall loop +69 ps | passes, stall loop +23 ps | met |
+| scan shift, top | 17 of 17 | not run | 17 of 17 with the axi region model (16 before) | 17 of 17 | every chain |
 
 Still open on main:
 
-- No clean `make signoff` of these changes, and so no Release 1.2.
-- The top's scan shift failed on ten chains in the scratch run, whose new
-  lockup latches took their clock from a gate copy. The latches now take the
-  clock into the copy; no routed run with that fix has been made.
-- Route 14 missed hold by 0.9 ps at FF on one scan link in an output FIFO
-  entry: a clock-pin slew buffer, which the global route adds after its hold
-  repair, moved the capturing flop's clock 30 ps later. The global route's
-  repair now finds those registers first and gives their endpoints 30 ps
-  more margin; a scratch global route read +3.1 ps of hold at FF where route
-  14's read -13.2 ps. No sign-off has run on that fix yet.
-- The top's hold buffers (4,577 against 4,000) and its own power (2.4%
-  lower against 10%) miss what was aimed at: functional paths and SRAM
-  inputs keep 20 ps of hold margin, since their estimates read up to 32 and
-  20 ps better than extraction, and registers that load in every cycle and
-  the clock network are most of the power, which only RTL changes reach
-  (run records Top recovery runs and Power breakdown). Register insertion
-  met 450 ps only in route 14's flow report, without sign-off.
+- No clean `make signoff` of these changes has ended, and so no Release 1.2.
+- Run G, the top on the new tile's floorplan with main's flow, missed hold
+  by 0.16 ps at FF on one port path, `scan_in[0]` through its input buffer
+  to the first flop of chain 0, in both modes (`signoff/pending`). Ports
+  keep 15 ps of hold margin in the repairs, though the global route read
+  them up to 32 ps better than extraction, and the ECO stage stopped 0.26 ps
+  short of sign-off on this one. Register insertion came out at 450.6 ps
+  in the flow's final report, just over the 450 ps aimed at.
+- The stall loop keeps +23 ps at SS in run G's flat check, now that the
+  flags sit behind their gates' pads (Release 1.1: +37 ps).
+- The top's own power is 4.1% below Release 1.1's (route 15) against 10%.
+  Only fewer hold buffers and a lighter clock network were tried. Registers
+  and the clock network are most of what is left: 1,526 registers on the
+  free-running clock change less than once in 50 cycles and take 1.77 mW,
+  nearly all of it clock-pin power (run record Power breakdown), and only
+  RTL clock gates reach them, which this work did not change.
 - The tile's `stall` path into its clock gates keeps about 1 ps of setup, as
-  in Release 1.1, and missed by 1.3 and 3.8 ps in two of its three runs.
-- In route 14 both stall flag flops lost their clock gate from their clock
-  net, since every gate copy on it took a pad, and the clock skew check
-  could not hold them to a gate. The flags now move behind the pads to their
-  nearest gate copy's clock (specification, Clock tree); no sign-off has run
-  on that fix yet.
+  in Release 1.1; it missed by 1.3 and 3.8 ps in two of its runs.
+- The router does not know the kit's corner spacing of V1 vias (`V1.S.2`).
+  Routes 15 and 18 each left one marker among the output FIFO's flops in
+  sign-off's sample of the die (`signoff/pending`); a second draw of route
+  15's sample (`--seed 2`) found the same one. The flow does not yet mend it.
 
 ## Targets and results
 
@@ -162,10 +170,9 @@ every other run that decided something.
 
 ## Open
 
-Nothing stands in `signoff/pending`: the flow on main carries fixes for the
-misses of the scratch runs (section Since Release 1.1), and their rows were
-taken out for the clean run of Release 1.2. What Release 1.1 leaves open or
-thin:
+Nothing stands in `signoff/pending`, which holds Release 1.1's items; the
+open items of main are in section Since Release 1.1. What Release 1.1
+leaves open or thin:
 
 - Clock insertion is 491.3 ps at SS over the top's `clk` registers against
   the plan's 411 ps (specification, Clock tree): the trunk to the taps takes
