@@ -358,3 +358,13 @@ the output FIFO's entry flops, as in run E; and record failed, since the run
 did not record. Sign-off ended ``SIGNOFF FAIL cras_top (not signed off): 26
 passed; failed: drc, slack, record``, with setup +5.582 ps, hold -0.158 ps,
 cell area 6,747.6 um2 and the block's power 275.82 mW.
+
+The trunk of run G lies 1,575 um on M6 and 533 um on M7, with 727 um on
+lower layers for the drops to the cells' pins (``scripts/top_picture.tcl``).
+
+.. image:: ../doc/images/cras_top_route_18.png
+   :width: 600
+
+*cras_top route 18 (run G), drawn by ``scripts/top_picture.tcl`` from its
+final database: the trunk's M6 segments in orange, its M7 segments in
+yellow, and its segments on lower layers in orange with a yellow core.*

@@ -93,7 +93,7 @@ fix, the flow of commit 72239c6.
 | figure | Release 1.1 | route 14 | route 15 | run G | aimed at |
 |---|---|---|---|---|---|
 | tile sign-off | PASS, setup +1.1 ps | cras_tile route 15: PASS, setup +1.0 ps, hold +9.1 ps | the same tile | clean run 8's tile, equal to route 15; `--release` PASS | PASS |
-| top sign-off | PASS | hold -0.86 ps at FF on one scan link | 26 pass; clock-pin slew 64.5 ps at TT (buffer since made a BUFx12f), one V1.S.2 marker, and the reused floorplan's macros check fail | hold -0.16 ps at FF on `scan_in[0]` into chain 0's first flop; clocks, macros, LVS, IR drop, routing, power and the others that had finished pass ; one DRC marker, `V1.S.2`, fails as in route 15 | PASS |
+| top sign-off | PASS | hold -0.86 ps at FF on one scan link | 26 pass; clock-pin slew 64.5 ps at TT (buffer since made a BUFx12f), one V1.S.2 marker, and the reused floorplan's macros check fail | hold -0.16 ps at FF on `scan_in[0]` into chain 0's first flop; one DRC marker, `V1.S.2`, fails as in route 15; clocks, macros, LVS, IR drop, routing, power and the other checks pass | PASS |
 | top setup at SS, hold at FF (flow's final report) | 0.0, +1.6 ps | +5.7, -0.9 ps | +4.7, +2.8 ps | +5.6, -2.9 ps (sign-off -0.16 ps) | met |
 | hold buffers, tile | 2,947 | 1,084 | 1,084 | 1,084 | 1,500 |
 | hold buffers, top | 11,014 | 4,577 | 3,853 | 3,477 | 4,000 |
