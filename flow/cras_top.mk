@@ -165,7 +165,7 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done
 # sign-off does (eco_reference.tcl), side by side; the swaps then hold each
 # endpoint to its margin as those sessions read it.
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/grt.inputs FORCE
-	$(call content_stamp, cat $< flow/cras_top/eco.tcl flow/cras_top/eco_reference.tcl; $(call top_config_section,ECO))
+	$(call content_stamp, cat $< flow/cras_top/eco.tcl flow/cras_top/eco_reference.tcl flow/scripts/via_corners.tcl; $(call top_config_section,ECO))
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.inputs $(TOP_BUILD)/route.done
 	rm -f $(TOP_RESULTS)/5_4_eco_reference_slow.txt $(TOP_RESULTS)/5_4_eco_reference_fast.txt

@@ -154,9 +154,14 @@ export SETUP_SLACK_MARGIN = 10
 # up to 13.7 ps better and take 15 ps. SRAM inputs read at most 10.5 ps better
 # on the global route (1% over 6.3 ps), where the last repair before routing
 # runs, and take 12 ps: inputs that the tree stage's repair leaves short on
-# its coarser estimate are mended there.
+# its coarser estimate are mended there. Paths from the scan input ports into
+# the chains' first flops read up to 18 ps better on the global route than
+# in sign-off (run G: scan_in[0] -0.16 ps at FF after 15 ps at the global
+# route and the ECO stage's swaps; scan_in[14], [2] and [13] kept 3.8 to
+# 6.8 ps), and the port class reads up to 32.2 ps better there (1% over
+# 28.5 ps): those 17 paths take 30 ps, and the other ports keep 15.
 export HOLD_SLACK_MARGIN = 8
-export CRAS_HOLD_MARGINS = scan_leaves 20 functional 20 sram 12 port 15
+export CRAS_HOLD_MARGINS = scan_leaves 20 functional 20 sram 12 port 15 scan_port 30
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(CRAS_TOP_SCRIPTS)/pre_grt.tcl

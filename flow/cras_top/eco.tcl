@@ -712,5 +712,11 @@ foreach inst [$block getInsts] {
     incr copied
   }
 }
+# V1 corner spacing, which the router does not know (via_corners.tcl): the
+# routed V1 that lie diagonally too close to a cell's own V1 slide along
+# their M2 track. The threshold swaps above keep every layout, so this reads
+# the final shapes.
+source $::env(SHARED_SCRIPTS)/via_corners.tcl
+set via_moves [via_corners::mend $routed_block]
 odb::write_db $routed $::env(RESULTS_DIR)/5_route.odb
-utl::info FLW 964 "eco: $copied cells of another threshold written to 5_route.odb"
+utl::info FLW 964 "eco: $copied cells of another threshold and $via_moves V1 moves written to 5_route.odb"

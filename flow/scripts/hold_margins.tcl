@@ -23,9 +23,14 @@ proc hold_margins::leaf_driver {pin} {
   return ""
 }
 
-proc hold_margins::class {path} {
+# A path from a scan input port is class scan_port where the margins name
+# that class, and port otherwise.
+proc hold_margins::class {path {scan_port 0}} {
   set endpoint [get_property $path endpoint]
   set startpoint [get_property $path startpoint]
+  if {$scan_port && [get_property $startpoint is_port] && [string match scan_in* [get_full_name $startpoint]]} {
+    return scan_port
+  }
   if {[get_property $endpoint is_port] || [get_property $startpoint is_port]} {
     return port
   }
@@ -57,7 +62,7 @@ proc hold_margins::apply {{late {}}} {
   set by_extra [dict create]
   set counts [dict create]
   foreach path [find_timing_paths -path_delay min -slack_max $range -group_path_count 10000000 -endpoint_path_count 1] {
-    set class [class $path]
+    set class [class $path [dict exists $margins scan_port]]
     dict incr counts $class
     set extra [expr {[dict get $margins $class] - $base}]
     if {[dict size $late]} {
