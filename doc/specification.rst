@@ -1025,6 +1025,7 @@ scan link between leaf drivers         15         20
 functional path                        15         20
 SRAM input                                        12
 port                                   15         15
+scan input port to a chain's first flop           30
 ====================================== ========== ==========
 
 The other classes read up to 9.1 ps (tile) and 34.4 ps (top) better before
@@ -1037,10 +1038,33 @@ route, an endpoint on a register that the clock-pin slew pass will buffer
 route 14's buffer clocked its registers about 30 ps later, and a scan link
 into one of them, repaired before the buffer went in, missed hold in
 sign-off by 0.86 ps at FF. The tile's 15 ps keep the 4 to 6 ps by which hold
-inside the tile reads worse in the flat timing than alone. The margins act
+inside the tile reads worse in the flat timing than alone. At the top, the
+paths from the 17 scan input ports into the chains' first flops take 30 ps:
+ports read up to 32.2 ps better on the global route than extracted (1% of
+them more than 28.5 ps), and in run G the path from ``scan_in[0]``, repaired
+to 15 ps, ended -0.16 ps at FF in sign-off after the ECO stage's swaps, with
+three more scan input paths at 3.8 to 6.8 ps. The margins act
 through a ``set_min_delay`` of the difference on each endpoint, which adds
 exactly that much to its hold requirement, and live only while the repair
 runs.
+
+V1 corner spacing
+-----------------
+
+The kit's technology LEF gives V1 its spacing along and across the tracks
+but not the DRC deck's corner-to-corner spacing (23 nm where both cuts have
+a 5 nm M2 end-cap, 27 and 30 nm otherwise), so the detailed router can put a
+V1 diagonally close to a V1 inside a standard cell. cras_top routes 15 and
+18 each had one: the access via on the clock pin of an output FIFO entry
+gate copy (``ICGx6p67DC``), 20.6 nm from the cell's own V1 on its internal
+M2 strap; the final layout of cras_tile route 15 had none. The top's ECO stage
+(``flow/scripts/via_corners.tcl``) finds every routed V1 diagonally closer
+than 23 nm to another V1 of a cell or a net, and slides it along its M2
+track, within the pin bar that it lands on, to 24 nm, provided that it
+keeps 18 nm along and across the tracks to other V1, and no less space than
+before to other M1 and to other M2 on its track. The net's wire is written
+anew with only that via and its M2 point moved, and the stage stops if any
+other raw value of the wire differs or if a pair cannot be mended so.
 
 Power grid and bumps
 --------------------

@@ -368,3 +368,33 @@ lower layers for the drops to the cells' pins (``scripts/top_picture.tcl``).
 *cras_top route 18 (run G), drawn by ``scripts/top_picture.tcl`` from its
 final database: the trunk's M6 segments in orange, its M7 segments in
 yellow, and its segments on lower layers in orange with a yellow core.*
+
+Run V
+-----
+
+Run V took run G's routed database through the new ECO stage and the final
+stage again (a copy of run G's build in a checkout of commit c1874f0 with
+the hold margins of commit 0129e15, so that only the ECO stage's inputs
+differed; ``make top-eco top-final``), and then ``signoff run --only drc``.
+The ECO stage's timing and swaps were run G's, and the V1 pass found and
+moved the one pair::
+
+    [INFO FLW-0993] via_corners: 133255 routed V1, 1 closer than 23 nm corner to corner to another V1
+    [INFO FLW-0994] via_corners: V1 of clock_gates_column3_26_net at (575253, 120609) moved -6 nm along its M2 track (2 raw values), 24.1 nm corner to corner to the V1 of u_out_fifo.g_entry\[9\].u_entry_gate.u_icg_copy8, was 20.6
+    [INFO FLW-0964] eco: 77 cells of another threshold and 1 V1 moves written to 5_route.odb
+
+The pair was the access via on the clock pin of an output FIFO entry gate
+copy (``ICGx6p67DC_ASAP7_75t_L``) and that cell's own V1 at (2.332,
+0.144) um in its layout, on its internal M2 strap: 10 nm apart across the
+tracks and 18 nm along them. The net's DEF before and after differs in two
+lines, the via and the start of its M2 segment (575253 to 575247). A second
+pass of the script on the mended database found no pair. Sign-off's DRC on
+the new GDS::
+
+    PASS  drc          3 of 3 items passed, 3344 s
+          note: 347450 markers lie in 18 rules that stock blocks break too, and are not judged
+
+The stock markers are run G's 347,450 less none; run G's one ``V1.S.2``
+marker is gone. Only DRC was run on this database; its timing is run G's,
+since a via that slides 6 nm on its own pin changes no extraction that
+sign-off would read apart from that wire.
