@@ -395,6 +395,5 @@ the new GDS::
           note: 347450 markers lie in 18 rules that stock blocks break too, and are not judged
 
 The stock markers are run G's 347,450 less none; run G's one ``V1.S.2``
-marker is gone. Only DRC was run on this database; its timing is run G's,
-since a via that slides 6 nm on its own pin changes no extraction that
-sign-off would read apart from that wire.
+marker is gone. Only DRC was run on this database; its timing was not run
+again.
