@@ -13,8 +13,8 @@ Each tile owns ``COLUMNS`` = 6 pixel columns, so a render tile is
 geometry of a group of beam rows into render tiles of that size, and send the
 segments of each render tile relative to its own origin.
 
-The hand-off set is Release 1.1 (commit b223034, clean run 7: tile route 12
-and top route 12), in which both levels end SIGNOFF PASS. What it leaves open
+The hand-off set is Release 1.2 (commit c1874f0, clean run 9), in which both
+levels end SIGNOFF PASS, also under ``--release``. What it leaves open
 is listed under Open items. Figures below name the run that produced them;
 older figures that were not measured again say so.
 
@@ -40,28 +40,28 @@ is at most 100 ps.
 Every port is timed from its clock's mean arrival at the block's registers,
 so the AXI ports see ``axi_clk`` at the mean arrival of the ``axi_clk``
 registers and the other functional ports see ``clk`` at that of the ``clk``
-registers. From the pin edge these are, in Release 1.1 (sign-off of the top,
-clean run 7, with the constraints' derates):
+registers. From the pin edge these are, in Release 1.2 (sign-off of the top,
+clean run 9, with the constraints' derates):
 
 =================================== ========== ========== ==========
 mean register arrival (ps)          SS         TT         FF
 =================================== ========== ========== ==========
-``clk``, top's registers            491.3      376.8      311.1
-``axi_clk``, top's registers        457.9      353.0      292.0
-``clk`` inside a tile, from its pin 183.1      135.2      107.9
+``clk``, top's registers            449.8      342.5      281.3
+``axi_clk``, top's registers        437.0      333.9      273.6
+``clk`` inside a tile, from its pin 183.8      135.7      108.3
 =================================== ========== ========== ==========
 
-``axi_clk`` so reaches its registers 33.4 ps before ``clk`` at SS, 23.8 ps
-at TT and 19.1 ps at FF. The tile's figures are from its timing views
+``axi_clk`` so reaches its registers 12.8 ps before ``clk`` at SS, 8.6 ps
+at TT and 7.7 ps at FF. The tile's figures are from its timing views
 (``views_summary.txt`` of the same run). In the flat check across the
 hierarchy (nominal delays, one corner a session), the top's registers
-average 501.3 ps at SS and 317.0 ps at FF, the tiles' registers 492.9 and
-316.8 ps, and the eight tile clock pins 292.1 and 199.1 ps, within 7.1 and
-7.6 ps of one another. The timing views of both levels carry these delays;
+average 459.4 ps at SS and 286.7 ps at FF, the tiles' registers 448.8 and
+284.0 ps, and the eight tile clock pins 247.3 and 165.9 ps, within 10.7 and
+11.7 ps of one another. The timing views of both levels carry these delays;
 their largest ``max_clock_tree_path`` per clock pin, the latest register, is
-582.1, 438.5 and 368.8 ps for the top's ``clk``, 503.5, 378.4 and 308.9 ps
-for its ``axi_clk`` and 226.4, 158.6 and 122.4 ps for the tile's ``clk`` at
-slow, typical and fast (hand-off check of Release 1.1).
+523.4, 391.9 and 318.2 ps for the top's ``clk``, 479.9, 357.1 and 288.2 ps
+for its ``axi_clk`` and 226.6, 158.7 and 122.5 ps for the tile's ``clk`` at
+slow, typical and fast (hand-off check of Release 1.2).
 
 The top's clock is the scripted structure of the specification's Clock tree
 section: ``clk`` and ``axi_clk`` enter at the middle of the south edge, on
@@ -228,7 +228,7 @@ Floorplan and pins
 
 The top's die is 607.554 x 205.470 um (124,834.1 um2) and the tile's
 109.728 x 56.160 um (6,162.3 um2). The map below is read from the top's final
-database of Release 1.1 (pin centres), with positions in um from the die's
+database of Release 1.2 (pin centres), with positions in um from the die's
 lower left corner. The pin regions are set in ``flow/cras_top/pins.tcl``.
 
 .. list-table::
@@ -290,22 +290,22 @@ a row of VDD bumps over the spine's centre line where the accumulator macros
 sit. That is 33 VDD and 48 VSS pads over the core. Static IR drop is at most
 3% per rail from the bumps, shared as 0.5% inside the tile and 2.5% at the
 top. The whole 3% is the block's, so the drop in the chip's package and
-bumps is outside it. With the figures below the worst rail (VSS) reaches
-0.42% + 1.66% = 2.08%, which leaves 0.92% of the 3% unused by the block. A
+bumps is outside it. With the figures below the worst rail (VDD) reaches
+0.39% + 1.57% = 1.96%, which leaves 1.04% of the 3% unused by the block. A
 chip whose bumps differ from these must run the top's IR drop again with its
 own.
 
 ============================================ ================ =====================================
 figure                                       value            run
 ============================================ ================ =====================================
-block power, sustained workload, TT          278.5 mW         Release 1.1 top sign-off, b223034
-instances at the top                         126.0 mW         same database, ``make power-breakdown``
-top's own standard cells                     20.6 mW          same
+block power, sustained workload, TT          275.8 mW         Release 1.2 top sign-off, c1874f0
+instances at the top                         125.2 mW         same database, ``make power-breakdown``
+top's own standard cells                     19.8 mW          same
 20 SRAMs, from their typical views           105.4 mW         same
-eight tiles, each at its own run             88.5 mW          Release 1.1 tile sign-off (11.06 mW)
-fixed figures for the 20 macros              64.0 mW          Release 1.1 top sign-off, report
-IR drop in the tile, VDD / VSS               0.38% / 0.42%    Release 1.1 tile sign-off
-IR drop at the top, VDD / VSS                1.57% / 1.66%    Release 1.1 top sign-off
+eight tiles, each at its own run             86.7 mW          Release 1.2 tile sign-off (10.83 mW)
+fixed figures for the 20 macros              64.0 mW          Release 1.2 top sign-off, report
+IR drop in the tile, VDD / VSS               0.39% / 0.41%    Release 1.2 tile sign-off
+IR drop at the top, VDD / VSS                1.57% / 1.48%    Release 1.2 top sign-off
 ============================================ ================ =====================================
 
 The block's figure is the sum of the three lines below it: the instances at
@@ -314,7 +314,7 @@ their own run's figure, and the fixed figure of each macro that the IR drop
 target takes (3 mW for each ``fakeregfile_128x64`` and 5 mW for each
 ``fakeram_256x128``), which sign-off adds on top of the macro's Liberty
 power. The SRAMs so count twice. Most of their Liberty power is the fakeram
-views' charge on every clock edge, accessed or not (102.2 of 105.4 mW), so
+views' charge on every clock edge, accessed or not (102.2 of 105.4 mW in Release 1.1's breakdown), so
 the power, the IR drop and every setup and hold figure at the macro pins are
 estimates. The IR runs take the macros at the same fixed figures. The run
 record Power breakdown has the figures by group and by unit.
@@ -322,20 +322,24 @@ record Power breakdown has the figures by group and by unit.
 Open items
 ----------
 
-Release 1.1 meets every sign-off check at both levels and every own check
-(run record Clean run 7). What it leaves to the integrator or to a later
-release:
+Release 1.2 meets every sign-off check at both levels, also under
+``--release``, and every own check (run record Clean run 9). What it leaves
+to the integrator or to a later release:
 
-* The clock insertion is about 490 ps at SS, not the plan's 411 ps, so any
+* The clock insertion is about 450 ps at SS, not the plan's 411 ps, so any
   budget the chip derives from the block's clock arrival must take the
   figures above, not the plan's.
-* The skew across the hierarchy is 95.9 ps at SS against 100 ps, so there is
-  little room for a change of the top's layout without a new run.
-* ``axi_clk`` reaches its registers 33.4 ps before ``clk`` at SS. The AXI
+* The skew across the hierarchy is 66.5 ps at SS and 41.8 ps at FF against
+  100 ps.
+* ``axi_clk`` reaches its registers 12.8 ps before ``clk`` at SS. The AXI
   ports are budgeted against ``axi_clk``'s own registers, and the chip must
   still deliver the two clocks in phase at the pins.
 * The SRAMs have typical views only, so figures at the macro pins, the power
   and the IR drop are estimates.
+
+Release 1.1 (commit b223034, clean run 7) took 278.5 mW, its ``clk``
+registers 491.3 ps at SS and its skew across the hierarchy 95.9 ps; its
+figures are in the run record Clean run 7.
 
 Release 1.0 (top route 4, commit 1070b58) missed the top's clock items (port
 skew 54 ps against 50, clock pin slew 94 ps at TT against 60), flat timing

@@ -397,3 +397,12 @@ the new GDS::
 The stock markers are run G's 347,450 less none; run G's one ``V1.S.2``
 marker is gone. Only DRC was run on this database; its timing was not run
 again.
+
+The pass's own stops were seen to act on run G's final database in two
+scratch sessions: with the new wire's raw data read back with one Y value
+raised by 1 nm, the rewrite stopped (``via_corners:
+clock_gates_column3_26_net rewritten with opcode 69 value 122317 for 69
+122316``); with the corner target raised to 40 nm, which no place on that
+pin bar meets, the pass stopped (``the V1 of clock_gates_column3_26_net at
+(575253, 120609) finds no place along its M2 track within its pin``)
+instead of leaving the pair.

@@ -10,63 +10,66 @@ drain, eight hardened copies of `cras_tile` and all 20 SRAM macros. It is
 built for 1.0 GHz on ASAP7 at the SS corner with OpenROAD-flow-scripts and the
 project's own Tcl and Python hooks.
 
-<img src="doc/images/cras_top_release_1_1.png" width="480" alt="cras_top after routing, Release 1.1">
+<img src="doc/images/cras_top_release_1_2.png" width="480" alt="cras_top after routing, Release 1.2">
 
-*`cras_top` of Release 1.1 (clean run 7, cras_top route 12, b223034), drawn by
+*`cras_top` of Release 1.2 (clean run 9, c1874f0), drawn by
 `scripts/top_picture.tcl`: head, tile columns and east strip outlined, SRAMs
 filled by type; the clock trunk from the pins to the six taps and the tile
-clock pins in yellow, the local trees from each tap to its leaf drivers in
-blue, and the leaf nets to registers and SRAMs in green.*
+clock pins on M6 (orange) and M7 (yellow), its drops to the cells' pins on
+lower layers (orange with a yellow core), the local trees from each tap to
+its leaf drivers in blue, and the leaf nets to registers and SRAMs in green.*
 
 ## Status
 
 Only a SIGNOFF PASS of the `signoff` command counts as signed off.
 
-**Release 1.1 is the release handed over: commit b223034, built by clean run
-7, with both levels signed off.** One `make -k -j2 signoff` started at 01:15
-from a clean clone of commit bd3a65a with an empty build folder. Its checkout
-moved twice while it ran, each time before any stage that reads the changed
-files: at 02:46 to a8249f2 (the scan shift simulation's time limit), and at
-04:38 to b223034 (the own-checks target's summary, which had failed the
-target with all eight checks passed), after which `make -k -j2 signoff` ran
-again and repeated only the own checks and the hand-off check. No stage's
-stamped inputs changed, so every stage ran on b223034's files (run record
-Clean run 7). A fresh `make signoff` at b223034 alone was not run.
+**Release 1.2 is the release handed over: commit c1874f0, built by clean run
+9, with both levels signed off.** One `make -k -j2 signoff` started at 20:54
+from a fresh clone of commit c1874f0 with an empty build folder and no other
+folder beside the clone, and ended at 00:11 with `make exit 0`; no
+commit was made in that clone while it ran. The `--release` runs were
+started by hand on the same build (commands under Build). Run record
+[Clean run 9](runs/release_9.rst).
 
-- `cras_tile`: SIGNOFF PASS (27 passed), and SIGNOFF PASS under
-  `signoff run --release` (28 passed).
-- `cras_top`: SIGNOFF PASS (29 passed; `record` not applicable, since the
-  run records), and SIGNOFF PASS under `signoff run --release` (30 passed).
-- Every own check passes (`make own-checks`): scan shift through all chains,
-  flat timing at SS and FF with the stall loop and the broadcast, clock skew
-  across the hierarchy, the lockup latches' links, the four-state reset
-  simulation, the SLVT share and the floorplan and scan targets.
+- `cras_tile`: SIGNOFF PASS (26 passed; `lock` not applicable in the clone,
+  `record` since the run records), and SIGNOFF PASS under `signoff run
+  --release` (27 passed).
+- `cras_top`: SIGNOFF PASS (28 passed; the same two not applicable), and
+  SIGNOFF PASS under `signoff run --release` (29 passed).
+- `signoff lock` passes on c1874f0's files (`LOCK PASS`, 0 of 79 locked
+  files missing or changed).
+- Every own check passes (`own checks: 0 of 8 failed`): scan shift through
+  all chains, flat timing at SS and FF with the stall loop and the
+  broadcast, clock skew across the hierarchy, the lockup latches' links, the
+  four-state reset simulation, the SLVT share and the floorplan and scan
+  targets.
 - `make handoff` gathered the hand-off set from this run, and its read-back
   check passes (24 files, `handoff check: 0 failed`).
 
-## Since Release 1.1
+The release before, Release 1.1 (commit b223034), was built by clean run 7
+(run record [Clean run 7](runs/release_7.rst)).
 
-The flow on main has changed since Release 1.1 to take back the area and
-power that closure spent, without giving up a sign-off item. **Release 1.2
-has not been built.** Its clean run (clean run 8, run record Clean run 8)
-signed the tile off from a fresh clone (SIGNOFF PASS, 26 passed; `--release`
-27 passed) and stopped in the top's tree stage, where two trunk cells landed
-on tap cells of the new floorplan; the fix (commit 72239c6) came too late in
-the session for another full run. main is not signed off as a whole. What
-changed, each measured first on Release 1.1's databases:
+## Release 1.2 against Release 1.1
+
+Release 1.2 takes back the area and power that closure had spent in Release
+1.1, without giving up a sign-off item. It changes no function: the
+testbench and the locked files are Release 1.1's, and the RTL differs only
+in a comment on the scan chain joins. What changed in the
+flow, each measured first on Release 1.1's databases or in scratch runs
+(run records Hold margins by class, Power breakdown and Top recovery runs):
 
 - Hold repair works to margins by class of endpoint (specification, Hold
   margins). A scan link whose two flops share a leaf driver takes 8 ps; at
   the top the other links and functional paths keep 20 ps, SRAM inputs take
-  12 ps and ports 15 ps; the tile takes 15 ps. The margins come from the
-  difference between each estimate and extraction on Release 1.1's final
-  databases (run record Hold margins by class).
+  12 ps, ports 15 ps and the 17 paths from the scan input ports 30 ps; the
+  tile takes 15 ps. The margins come from the difference between each
+  estimate and extraction on Release 1.1's final databases.
 - The global route's hold repair gives 30 ps more margin to endpoints on the
   registers that the clock-pin slew pass buffers afterwards, and that
   buffer is a `BUFx12f_ASAP7_75t_L`.
 - After the clock tree, each tile chain is ordered by leaf group, and the
   top cuts each region's flops into the chains' shares by leaf group. A
-  lockup latch now stands only where a link joins two taps: 80 instead of 199
+  lockup latch stands only where a link joins two taps: 80 instead of 199
   (specification, Scan links).
 - Every top clock net that drives no register is routed on M6 and M7, the
   rise, branch and tap nets under a rule with one free track on either side,
@@ -74,128 +77,108 @@ changed, each measured first on Release 1.1's databases:
   take the nearest free site in their row.
 - The stall flags follow their gate copies behind the trim's pads, so that
   a gate stays beside each flag (specification, Clock tree).
+- The top's ECO stage moves a routed V1 along its M2 track where it lies
+  diagonally closer than 23 nm to a cell's own V1, a spacing that the
+  router does not know (specification, V1 corner spacing). Clean run 9 had
+  one such pair, at 18.4 nm, moved to 24.1 nm.
 - `make power-breakdown` reports the top's power at TT by group and unit
-  (run record Power breakdown). Release 1.1's top takes 126.01 mW in its
-  instances, 20.64 mW of it in its own cells; sign-off's 278.48 mW adds the
-  eight tiles' own 88.48 mW and 64.00 mW of fixed macro figures.
+  (run record Power breakdown), and the integration notes say what the
+  block's figure adds up.
 - The final stage reports its port figures one corner a session from
   sign-off's reference register, and the hand-off check runs without root.
   The scan shift simulation lags every `axi_clk` register as the region of
   that clock's one tap.
 
-Scratch runs (run records Hold margins by class and Top recovery runs). Routes
-14 and 15 ran on Release 1.1's floorplan and placement from the tree stage
-on, with the tile of cras_tile route 15, which clean run 8 reproduced to the
-last digit. Run G took clean run 8's own build (commit 8ae9a86's floorplan
-and placement with the new tile) from the tree stage on with the trunk-cell
-fix, the flow of commit 72239c6.
+Every Release 1.2 figure below is from clean run 9 (sign-off, own checks,
+the flow's reports and `make power-breakdown` on its build); every Release
+1.1 figure is from clean run 7.
 
-| figure | Release 1.1 | route 14 | route 15 | run G | aimed at |
-|---|---|---|---|---|---|
-| tile sign-off | PASS, setup +1.1 ps | cras_tile route 15: PASS, setup +1.0 ps, hold +9.1 ps | the same tile | clean run 8's tile, equal to route 15; `--release` PASS | PASS |
-| top sign-off | PASS | hold -0.86 ps at FF on one scan link | 26 pass; clock-pin slew 64.5 ps at TT (buffer since made a BUFx12f), one V1.S.2 marker, and the reused floorplan's macros check fail | hold -0.16 ps at FF on `scan_in[0]` into chain 0's first flop; one DRC marker, `V1.S.2`, fails as in route 15; clocks, macros, LVS, IR drop, routing, power and the other checks pass | PASS |
-| top setup at SS, hold at FF (flow's final report) | 0.0, +1.6 ps | +5.7, -0.9 ps | +4.7, +2.8 ps | +5.6, -2.9 ps (sign-off -0.16 ps) | met |
-| hold buffers, tile | 2,947 | 1,084 | 1,084 | 1,084 | 1,500 |
-| hold buffers, top | 11,014 | 4,577 | 3,853 | 3,477 | 4,000 |
-| lockup latches | 199 | 80 | 80 | 80 | between taps |
-| placed cells, all levels | 272,548 | 251,266 | 250,541 | 250,183 | 258,000 |
-| register insertion at SS (flow's final report) | 491.3 ps | 440.3 ps | 445.6 ps | 450.6 ps | 450 ps |
-| tile clock pins after routing, ECO swaps on the branches | 28.9 ps, 4 swaps | 13.1 ps, none | 10.6 ps, none | 10.3 ps, none | 20 ps, no swap |
-| top's own cells' power at TT | 20.64 mW | not measured | 19.80 mW (-4.1%) | 19.78 mW (-4.2%) | 18.58 mW |
-| skew across the hierarchy | 95.9 ps SS, 60.6 ps FF | fails on the flags' reference gates | 82.9 ps SS, 48.2 ps FF | 67.8 ps SS, 43.4 ps FF | 95.9 ps SS, 100 ps FF |
-| flat timing, stall loop at SS | +37 ps | hold -1 ps at FF | passes, stall loop +69 ps | passes, stall loop +23 ps | met |
-| scan shift, top | 17 of 17 | not run | 17 of 17 with the axi region model (16 before) | 17 of 17 | every chain |
+| figure | Release 1.1 | Release 1.2 | aimed at |
+|---|---|---|---|
+| tile sign-off | PASS, setup +1.1 ps, hold +15.7 ps | PASS, setup +0.98 ps, hold +9.1 ps; `--release` PASS | PASS |
+| top sign-off | PASS, setup 0.0 ps, hold +1.6 ps | PASS, setup +4.4 ps, hold +7.1 ps; `--release` PASS, 29 passed | PASS |
+| skew across the hierarchy | 95.9 ps SS, 60.6 ps FF | 66.5 ps SS, 41.8 ps FF | 95.9 ps SS, 100 ps FF |
+| tile clock pins after routing, ECO swaps on the branches | 28.9 ps before the ECO, 7.1 ps after 4 swaps | 11.2 ps, no swap (flat check 10.7 ps SS, 11.7 ps FF) | 20 ps, no swap |
+| port-register skew, sign-off | 32.2 ps (`clk`, FF) | 30.2 ps (`clk`, SS) | 50 ps |
+| clock-pin slew at TT, sign-off | 54.0 ps | 54.4 ps | 60 ps |
+| flat timing, stall loop and broadcast | passes; stall loop +37 ps, broadcast +112 ps (setup, SS) | passes; stall loop +25 ps, broadcast +150 ps (setup, SS), hold +112 and +69 ps at FF | met |
+| throughput on the sustained workload | 100% and 100%, bit-exact | 100% and 100%, bit-exact | 100% |
+| hold buffers, top | 11,014 | 3,498 (scan links 615, SRAM inputs 645, ports 562, functional 1,676) | 4,000 |
+| hold buffers, tile | 2,947 | 1,084 | 1,500 |
+| lockup latches | 199 | 80, every one between taps (own check `lockup_links`) | between taps |
+| register insertion at SS | 491.3 ps | 449.8 ps (flow's final report and sign-off's mean arrival) | 450 ps |
+| top's own standard-cell power at TT | 20.64 mW | 19.79 mW (-4.1%) | 18.58 mW (-10%) |
+| block power at TT, sign-off | 278.48 mW | 275.82 mW | reported |
+| placed cells, all levels | 272,548 | 250,207 | 258,000 |
+| cell area, top (sign-off) | 7,315.3 um2 | 6,749.6 um2 | less |
 
-Still open on main:
-
-- No clean `make signoff` of these changes has ended, and so no Release 1.2.
-- Run G, the top on the new tile's floorplan with main's flow, missed hold
-  by 0.16 ps at FF on one port path, `scan_in[0]` through its input buffer
-  to the first flop of chain 0, in both modes (`signoff/pending`). Ports
-  keep 15 ps of hold margin in the repairs, though the global route read
-  them up to 32 ps better than extraction, and the ECO stage stopped 0.26 ps
-  short of sign-off on this one. Register insertion came out at 450.6 ps
-  in the flow's final report, just over the 450 ps aimed at.
-- The stall loop keeps +23 ps at SS in run G's flat check, now that the
-  flags sit behind their gates' pads (Release 1.1: +37 ps).
-- The top's own power is 4.1% below Release 1.1's (route 15) against 10%.
-  Only fewer hold buffers and a lighter clock network were tried. Registers
-  and the clock network are most of what is left: 1,526 registers on the
-  free-running clock change less than once in 50 cycles and take 1.77 mW,
-  nearly all of it clock-pin power (run record Power breakdown), and only
-  RTL clock gates reach them, which this work did not change.
-- The tile's `stall` path into its clock gates keeps about 1 ps of setup, as
-  in Release 1.1; it missed by 1.3 and 3.8 ps in two of its runs.
-- The router does not know the kit's corner spacing of V1 vias (`V1.S.2`).
-  Routes 15 and 18 each left one marker among the output FIFO's flops in
-  sign-off's sample of the die (`signoff/pending`); a second draw of route
-  15's sample (`--seed 2`) found the same one. The flow does not yet mend it.
+The hold buffers by class and what causes each class, insertion by level and
+corner, and the power by group are in the run record Clean run 9.
 
 ## Targets and results
 
-| target | specification | Release 1.1 (clean run 7: cras_tile route 12, cras_top route 12, b223034) | Release 1.0 (cras_tile route 6, cras_top route 4, 1070b58) |
+| target | specification | Release 1.2 (clean run 9, c1874f0) | Release 1.1 (clean run 7: cras_tile route 12, cras_top route 12, b223034) |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | PASS, 27 passed; `--release` PASS, 28 passed | PASS, 27 passed; `--release` PASS, 28 passed (50fcadc) |
-| sign-off, top | SIGNOFF PASS | PASS, 29 passed; `--release` PASS, 30 passed | OPEN, clocks open; `--release` FAIL |
-| clock, tile | 1.0 GHz at SS (0.63 V, 100 C) | setup +1.1 ps at SS, hold +15.7 ps at FF | the same |
-| clock, top | 1.0 GHz at SS | setup 0.0 ps at SS, hold +1.6 ps at FF | setup +0.7 ps at SS (stall loop), hold +2.8 ps at FF |
-| flat timing, stall loop and broadcast | setup at SS, hold at FF | passes: setup 0.0 ps at SS, hold +2 ps at FF; stall loop +37 ps (setup, SS, skew -59 ps), broadcast +112 ps (setup, SS, skew -67 ps) and +73 ps (hold, FF) | fails: setup -25 ps at SS (stall loop), hold +2 ps at FF |
-| clock skew, hierarchy | 100 ps at SS and FF; tile clock pins 20 ps | 95.9 ps at SS, 60.6 ps at FF; tile clock pins 7.1 and 7.6 ps | fails: 246.8 ps at SS, 187.7 ps at FF; 31.5 ps |
-| port skew, top | 50 ps (`clk`), 100 ps (`axi_clk`) | `clk` 32.2 ps (FF), `axi_clk` 8.1 ps (SS) | 54 ps on 6 of 671 port registers |
-| clock pin slew, top | 60 ps at TT | 54.0 ps worst | 93.5 ps on 7 of 7,983 pins |
-| clock insertion, `clk` registers | 411 ps at SS (plan) | 491.3 ps at SS, 376.8 at TT, 311.1 at FF | 690.3 ps at SS (top route 3) |
-| slew | 320 ps | 316.7 ps worst (top, SS) | 293.5 ps worst (SS) |
+| sign-off, tile | SIGNOFF PASS | PASS, 26 passed; `--release` PASS, 27 passed (`lock` run apart: LOCK PASS) | PASS, 27 passed; `--release` PASS, 28 passed |
+| sign-off, top | SIGNOFF PASS | PASS, 28 passed; `--release` PASS, 29 passed | PASS, 29 passed; `--release` PASS, 30 passed |
+| clock, tile | 1.0 GHz at SS (0.63 V, 100 C) | setup +0.98 ps at SS, hold +9.1 ps at FF | setup +1.1 ps at SS, hold +15.7 ps at FF |
+| clock, top | 1.0 GHz at SS | setup +4.4 ps at SS, hold +7.1 ps at FF | setup 0.0 ps at SS, hold +1.6 ps at FF |
+| flat timing, stall loop and broadcast | setup at SS, hold at FF | passes: setup +4 ps at SS, hold +6 ps at FF; stall loop +25 ps (setup, SS, skew -40 ps), broadcast +150 ps (setup, SS, skew -45 ps) and +69 ps (hold, FF) | passes: setup 0.0 ps at SS, hold +2 ps at FF; stall loop +37 ps, broadcast +112 ps (setup, SS) and +73 ps (hold, FF) |
+| clock skew, hierarchy | 100 ps at SS and FF; tile clock pins 20 ps | 66.5 ps at SS, 41.8 ps at FF; tile clock pins 10.7 and 11.7 ps | 95.9 ps at SS, 60.6 ps at FF; tile clock pins 7.1 and 7.6 ps |
+| port skew, top | 50 ps (`clk`), 100 ps (`axi_clk`) | `clk` 30.2 ps (SS), `axi_clk` 10.0 ps (SS) | `clk` 32.2 ps (FF), `axi_clk` 8.1 ps (SS) |
+| clock pin slew, top | 60 ps at TT | 54.4 ps worst | 54.0 ps worst |
+| clock insertion, `clk` registers | 411 ps at SS (plan) | 449.8 ps at SS, 342.5 at TT, 281.3 at FF | 491.3 ps at SS, 376.8 at TT, 311.1 at FF |
+| slew | 320 ps | 296.7 ps worst (top, SS) | 316.7 ps worst (top, SS) |
 | function, rates | bit-exact; piece and step rate 100% | every bench run passes (top 16 of 16 items); 100% and 100% | the same |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | the same |
-| mutants | 85% (all), 70% (control) | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | tile 30 of 30, 20 of 20; top 29 of 30 (survivor 27), 20 of 20 |
-| die area | tile 6,170 um2, top 125,200 um2 at most | 6,162.3 and 124,834.1 um2 | 6,162.3 and 125,075.9 um2 |
-| utilization | tile 58%, top 52% at the start | tile 63.8%, top 53.4% routed | tile 63.8%, top 53.7% routed |
+| mutants | 85% (all), 70% (control) | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | the same |
+| die area | tile 6,170 um2, top 125,200 um2 at most | 6,162.3 and 124,834.1 um2 | the same |
+| utilization | tile 58%, top 52% at the start | tile 61.5%, top 53.0% routed | tile 63.8%, top 53.4% routed |
 | DRC, LVS, routing | clean | clean at both levels (top DRC on the windows that its run samples) | the same |
-| IR drop (estimate) | 0.5% tile, 2.5% top | tile 0.38% VDD, 0.42% VSS; top 1.57% VDD, 1.66% VSS | tile 0.42%; top 1.32% VDD, 1.52% VSS |
-| power (estimate) | none | tile 11.06 mW, top 278.5 mW | tile 11.06 mW, top 281.5 mW |
-| cells | tile about 24,000, all about 210,000 | tile 23,956 synthesized; 272,548 placed at both levels without taps, fill and decaps (`scripts/slvt_share.py`) | tile 23,956 (COLUMNS = 6); 219,471 at all levels |
-| buffers, top (hold / clock / repair) | none | 11,014 / 432 / 3,404 | 16,617 / 685 / 3,093 |
-| SLVT share | at most 28% | 0.77% (tile 0.80%, top's own 0.63%) | 1.10% (script run by hand) |
+| IR drop (estimate) | 0.5% tile, 2.5% top | tile 0.39% VDD, 0.41% VSS; top 1.57% VDD, 1.48% VSS | tile 0.38% VDD, 0.42% VSS; top 1.57% VDD, 1.66% VSS |
+| power (estimate) | none | tile 10.83 mW, top 275.8 mW | tile 11.06 mW, top 278.5 mW |
+| cells | tile about 24,000, all about 210,000 | tile 23,956 synthesized; 250,207 placed at both levels without taps, fill and decaps (`scripts/slvt_share.py`) | tile 23,956; 272,548 placed |
+| buffers, top (hold / clock / repair) | none | 3,498 / 447 / 3,560 | 11,014 / 432 / 3,404 |
+| SLVT share | at most 28% | 0.79% (tile 0.85%, top's own 0.52%) | 0.77% (tile 0.80%, top's own 0.63%) |
 | reset simulation | no unknown control output | passes | passes |
-| scan shift | every chain | tile 8 of 8, top 17 of 17, through 199 lockup latches | tile 8 of 8, top 17 of 17 |
+| scan shift | every chain | tile 8 of 8, top 17 of 17, through 80 lockup latches | tile 8 of 8, top 17 of 17, through 199 lockup latches |
 | floorplan and scan targets | as planned | passes | passes |
 | hand-off set | passes read-back | 24 files, `handoff check: 0 failed` | 24 files, `handoff check: 0 failed` |
 
 IR drop and power are estimates because the SRAM macros have typical views
-only. Hold buffers by class and insertion by level and corner are in the run
-record Clean run 7, against the plan. The run table is
-[runs/README.rst](runs/README.rst), beside the records of
-[Release 1.1](runs/release_7.rst), [Release 1.0](runs/release_1.rst) and
-every other run that decided something.
+only. The run table is [runs/README.rst](runs/README.rst), beside the records
+of [Release 1.2](runs/release_9.rst), [Release 1.1](runs/release_7.rst),
+[Release 1.0](runs/release_1.rst) and every other run that decided something.
 
 ## Open
 
-Nothing stands in `signoff/pending`, which holds Release 1.1's items; the
-open items of main are in section Since Release 1.1. What Release 1.1
-leaves open or thin:
+Nothing stands in `signoff/pending`. What Release 1.2 leaves open or thin:
 
-- Clock insertion is 491.3 ps at SS over the top's `clk` registers against
-  the plan's 411 ps (specification, Clock tree): the trunk to the taps takes
-  about 270 ps. The 5% derates act on that whole insertion.
-- The skew across the hierarchy, 95.9 ps at SS, is 4.1 ps inside its limit.
-  Its ends are the `axi_clk` registers (40.3 ps early, their tree padded to
-  the tiles' end) and output FIFO registers (55.5 ps late). `axi_clk` reaches
-  its registers 33.4 ps before `clk` at SS.
-- The tile clock pins are balanced after routing by threshold swaps in the
-  ECO stage (4 swaps), because the branches' coupling after detailed routing
-  is not estimated before it; no layer pair is named for the branches.
-- Each flag flop is held to the arrival at its own clock gate, as the
-  specification's Early groups states. Against the tile's fixed 77.2 ps that
-  the check used before, the top's two flags read 65 ps late and the skew
-  101.9 ps (run record Clean run 6).
-- The design carries 272,548 placed cells against about 210,000 planned,
-  11,014 of them the top's hold buffers (7,971 on scan links, 7,730 of those
-  inside one region), and 199 lockup latches against about 100 planned, 38 of
-  them on links that ended inside one region.
+- The top's own standard-cell power is 19.79 mW at TT, 4.1% below Release
+  1.1's 20.64 mW against the 10% aimed at. The flow's changes cut the hold
+  buffers' power from 1.42 to 0.60 mW and the clock network's from 6.20 to
+  6.17 mW.
+  Registers (7.87 mW) and the clock network (6.17 mW) are most of what is
+  left: 1,526 registers on the free-running clock change less than once in
+  50 cycles and take 1.77 mW, nearly all of it clock-pin power, among them
+  the output FIFO's two output banks, which load through enables on
+  purpose, since a gate's clock would reach them about 150 ps early and
+  they drive `pix_data` (run record Power breakdown). Only RTL clock gates
+  reach them; no RTL change was made for power.
+- Clock insertion is 449.8 ps at SS over the top's `clk` registers against
+  the plan's 411 ps (specification, Clock tree). The 5% derates act on that
+  whole insertion.
+- The stall loop keeps +25 ps of setup at SS in the flat check (Release 1.1:
+  +37 ps), since the flags now sit behind their gates' pads; the tile's
+  `stall` path into its clock gates keeps about 1 ps of setup, as in Release
+  1.1, and missed by 1.3 and 3.8 ps in two scratch runs of the tile.
+- The router does not know the kit's corner spacing of V1; the ECO stage
+  mends what it finds (one pair in each of runs G and clean run 9), and
+  sign-off's DRC reads a sample of the top's windows.
+- The design carries 250,207 placed cells against about 210,000 planned,
+  3,498 of them the top's hold buffers and 1,084 in each tile.
 - The functional constraints leave setup from the lockup latches untimed; the
   proof is the own check `lockup_links`, not the sign-off tool.
-- Release 1.1's run moved from commit bd3a65a to a8249f2 and b223034 while it
-  ran (see Status). A fresh `make signoff` at b223034 alone was not run.
 - IR drop, power and the figures at the SRAM pins are estimates.
 
 ## Build
@@ -209,7 +192,7 @@ KLayout, Python 3, GNU make and gawk.
 sign-off runs, the project's own checks and `make handoff`, which gathers GDS,
 LEF, Liberty by corner, netlists, SPEF and SDC of each level in
 `build/handoff` and reads them back. It takes about three and a half hours
-(clean run 7, without the `--release` runs) and runs outside CI. The `--release` runs are separate
+(3 h 17 min in clean run 9, without the `--release` runs) and runs outside CI. The `--release` runs are separate
 commands:
 
 ```
