@@ -82,13 +82,13 @@ Handshake rules:
   within a cycle.
 * The source may raise or drop ``seg_valid`` in any cycle. The block does not
   need a record to be held until it is taken.
-* ``seg_ready`` is low while the core is in reset or ``test_mode`` is high,
-  and while both halves of the edge list are in use, that is, after the half
-  being filled has closed and before the other half is empty. With ``ENABLE``
-  clear no render tile starts, so ``seg_ready`` falls once both halves have
-  closed. The input stage holds two records of its own, so up to two more
-  records are taken after both halves have closed, and they go into the
-  first half that empties.
+* ``seg_ready`` is low from edge S+3 to edge R+3 of a core reset, while
+  ``test_mode`` is high, and while the input stage holds two records that wait
+  for a half of the edge list. It is high at all other times. After the record
+  that closes the second half, exactly two more records are taken, if they are
+  offered, unless a half empties first. They go into the first half that
+  empties. With ``ENABLE`` clear no render tile starts, so once both halves
+  have closed ``seg_ready`` falls after those two records and stays low.
 
 Pixel output
 ------------
@@ -115,7 +115,7 @@ Handshake rules:
   earlier.
 * ``pix_ready`` may fall at any time and for any number of cycles without
   losing a row. A sink that keeps ``pix_ready`` high receives one row per cycle
-  while a drain runs.
+  while a drain runs. The gap between the rows of two render tiles is free.
 * ``pix_data`` has no meaning while ``pix_valid`` is low.
 
 Registers
@@ -148,11 +148,13 @@ offset register      bits    field         access   reset      meaning
 * ``CTRL`` and ``FLAT_TOL`` are flops on ``axi_clk``, reset by ``axi_rst_n``
   only. ``STATUS``, ``ERROR`` and the counters live on ``clk`` and are reset
   by ``rst_n`` only, so ``OVERRUN`` survives an AXI reset.
-* The counters are 32 bits, count on ``clk`` and wrap. The figures
+* The counters are 32 bits, count on ``clk`` and wrap. A rate counter adds
+  the event of the cycle that ends at edge k at edge k+1, so a read taken at
+  edge E includes the cycles that end at edges up to E-2. The figures
   ``piece_rate_pct`` and ``step_rate_pct`` are formed from them as the
   specification gives in section Throughput.
-* While the core is in reset, ``STATUS`` reads 0x1 and ``ERROR`` and the
-  counters read 0.
+* A read taken at a ``clk`` edge from S+4 to R+3 of a core reset returns 0x1
+  for ``STATUS`` and 0 for ``ERROR`` and the counters.
 * Bits not listed read 0 and ignore writes. So do offsets beyond 0x024, and
   writes to read-only registers are ignored.
 * A write changes only the byte lanes whose ``wstrb`` bit is set. Every write
@@ -167,9 +169,13 @@ offset register      bits    field         access   reset      meaning
 AXI4-Lite handshake:
 
 * A write is taken at the ``axi_clk`` edge at which ``awvalid``, ``awready``,
-  ``wvalid`` and ``wready`` are all high. The slave waits for both valids and
-  raises ``awready`` and ``wready`` together.
+  ``wvalid`` and ``wready`` are all high. ``awready`` and ``wready`` rise
+  together at the first edge that samples both valids high after the previous
+  write's response has been taken, so the write is taken at the next edge.
+  ``bvalid`` rises at the edge that takes the write.
 * A read is taken at the edge at which ``arvalid`` and ``arready`` are high.
+  ``arready`` rises in the same way on ``arvalid``, and ``rvalid`` and
+  ``rdata`` at the edge that takes the read.
 * At most one write and one read are in flight. ``bvalid`` and ``rvalid``
   stay high until taken, and no new write or read is taken before the
   response of the previous one.
@@ -349,8 +355,8 @@ An AXI reset returns ``CTRL``, ``FLAT_TOL`` and the AXI handshake to their
 reset values. A write or read whose response has not been taken by S+3 gets
 none. A write of 1 to ``CTRL.CLEAR`` or ``ERROR.OVERRUN`` taken at an edge
 from S+1 to S+3 may or may not act, and one taken earlier acts. ``ERROR`` and
-the counters are kept. From R+3 the slave takes a write or read offered in the
-first cycle.
+the counters are kept. A write or read offered in the first cycle after R+3 is
+taken at edge R+5.
 
 The core sees the AXI domain in reset one ``axi_clk`` edge before the ports,
 at the ``clk`` edges after ``axi_clk`` edge S+2 up to and including the one at

@@ -61,7 +61,8 @@ bits       field     meaning
 
 A render tile is one to 256 records. The 256th record of a render tile closes
 it whatever its ``last`` flag, and if that flag is clear the sticky
-``OVERRUN`` error bit is set. The next record then starts a new render tile.
+``OVERRUN`` error bit is set at the second ``clk`` edge after the edge that
+accepts the record. The next record then starts a new render tile.
 
 Arithmetic
 ----------
@@ -314,9 +315,9 @@ drain input register loads. A row that is not touched drains as zero. The top
 assembles the eight parts of the row and pipelines it east into the output
 FIFO of ``OUT_FIFO_DEPTH`` entries, which covers the round trip from issue to
 the east edge and back, so ``pix_ready`` can fall at any time without losing a
-row and a sink that is always ready sees one row per cycle. The drain ends when
-the last row's read has been captured in the tiles, and the buffer is then
-free.
+row and a sink that is always ready sees one row per cycle while a drain runs.
+The gap between the rows of two render tiles is free. The drain ends when the
+last row's read has been captured in the tiles, and the buffer is then free.
 
 Throughput
 ----------
@@ -335,7 +336,9 @@ figures, kept in counters on ``clk``, measure this on the sustained workload:
     which the stall was low, all four contexts held a curve and the chord queue
     had room, and ``STEP_DONE`` those of them with a subdivision step.
 
-Both must read 100.
+The sustained workload is the testbench's ``workload`` run, in which a record
+is offered in every cycle until the last is taken and ``pix_ready`` is held
+high. Both must read 100.
 
 Clocks, resets and test
 -----------------------
@@ -1025,7 +1028,7 @@ scan link between leaf drivers         15         20
 functional path                        15         20
 SRAM input                                        12
 port                                   15         15
-scan input port to a chain's first flop           30
+scan input port to first chain flop               30
 ====================================== ========== ==========
 
 The other classes read up to 9.1 ps (tile) and 34.4 ps (top) better before
