@@ -139,8 +139,10 @@ offset register      bits    field         access   reset      meaning
 0x010  PIECE_HELD    31:0                  RO       0          cycles in which the splitter held a piece
 0x014  PIECE_GOOD    31:0                  RO       0          of those, cycles with the stall low or a tile's
                                                                ``hazard`` high
-0x018  STEP_ELIGIBLE 31:0                  RO       0          cycles with the stall low and ``step_eligible``
-0x01C  STEP_DONE     31:0                  RO       0          of those, cycles with ``step_done``
+0x018  STEP_ELIGIBLE 31:0                  RO       0          cycles with the stall low in which the subdivider
+                                                               stepped or idled with a record of the render tile
+                                                               still to come
+0x01C  STEP_DONE     31:0                  RO       0          of those, cycles with a subdivision step
 0x020  TILES_DONE    31:0                  RO       0          render tiles whose drain has ended
 0x024  ID            31:0                  RO       0x43524153 ``CRAS`` in ASCII
 ====== ============= ======= ============= ======== ========== =====================================================

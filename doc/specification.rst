@@ -268,8 +268,11 @@ newest first, and adds the newest matching sum in place of the read data. A
 piece with ``bc_first`` and no such match adds to zero.
 
 Each macro read port feeds a read-data queue that loads in the cycle after
-every read and pops only when its consumer advances. The stack and edge-list
-queues hold two entries. The tile's queue holds three, since the read data
+every read and pops only when its consumer advances. The stack queue holds two
+entries. The edge list requests a record up to three cycles before it reaches
+the head of its queue, so it keeps three requests ahead of the subdivider and
+its queue holds three. These requests go on through a stall until the three
+are used. The tile's queue holds three, since the read data
 reaches its register two edges after the read and three pieces (in the read
 stage, the next stage and the add stage) can then have data waiting behind a
 stall. A read issued in
@@ -293,9 +296,10 @@ flag          raised when
 hazard        in each tile, the cycle after it receives a drain read, so that the
               drain has the read port in the following cycle
 drain_full    the subdivider waits to start a render tile whose buffer is being
-              drained. A buffer whose render tile is still in the pipeline is
-              waited for without a stall, since a stall would hold the pieces
-              that its drain waits for.
+              drained, and the splitter, the broadcast and the tiles' piece
+              pipelines hold no piece or end marker. A buffer whose render tile
+              is still in the pipeline is waited for without a stall, since a
+              stall would hold the pieces that its drain waits for.
 input_empty   the subdivider, the chord queue, the divider, the splitter, the
               broadcast and the tiles hold no work and no render tile is waiting
               in the edge list. It only stops an idle block's clocks.
@@ -332,9 +336,14 @@ figures, kept in counters on ``clk``, measure this on the sustained workload:
     it issued the piece or the stall came from a drain read.
 
 ``step_rate_pct``
-    ``100 * STEP_DONE / STEP_ELIGIBLE``. ``STEP_ELIGIBLE`` counts the cycles in
-    which the stall was low, all four contexts held a curve and the chord queue
-    had room, and ``STEP_DONE`` those of them with a subdivision step.
+    ``100 * STEP_DONE / STEP_ELIGIBLE``, counted on the context in stage 0
+    in the cycles with the stall low. ``STEP_DONE`` counts the cycles in which
+    it makes a subdivision step. ``STEP_ELIGIBLE`` counts those and the cycles
+    in which it is idle although it passed stage 2 after the render tile's
+    first record was taken and before its last, with no record at the head of
+    the edge list's queue. A flat curve that waits for room in the chord queue
+    is not counted, and neither is an idle context before the first record of
+    a render tile, which comes four cycles after its start.
 
 The sustained workload is the testbench's ``workload`` run, in which a record
 is offered in every cycle until the last is taken and ``pix_ready`` is held

@@ -39,6 +39,7 @@ module cras_bcast
   output logic                  stall,
   output logic                  hazard_any,
   output logic                  input_empty,      // flag flop
+  output logic                  pipe_empty,
 
   // DRAIN
   input  logic                  lookup_buf,
@@ -64,7 +65,6 @@ module cras_bcast
   logic                     advance_toggle;
   logic                     advance_seen;
   logic                     advanced;
-  logic                     pipe_empty;
 
   // STALL OR
   assign stall      = |{hazard, drain_full, input_empty};

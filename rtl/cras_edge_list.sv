@@ -110,8 +110,10 @@ module cras_edge_list
   assign tile_waiting = closed[rd_half];
 
   // READ REQUESTS
-  // At most two records are requested ahead of the consumer, which is what the read queue holds.
-  assign request      = reading & ~stall & (~in_flight[1] | record_pop);
+  // A record reaches the head of the queue three cycles after its request, so three
+  // requests ahead of the consumer keep one record a cycle. The queue holds all three,
+  // so requests go on through a stall until the credits run out.
+  assign request      = reading & ((in_flight != 2'd3) | record_pop);
   assign request_last = (rd_addr == last_addr[rd_half]);
 
   always_ff @(posedge clk) begin
@@ -176,7 +178,8 @@ module cras_edge_list
   assign read_data = read_done_half ? ram_rdata[1][103:0] : ram_rdata[0][103:0];
 
   cras_read_queue #(
-    .WIDTH (105)
+    .WIDTH (105),
+    .DEPTH (3)
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),

@@ -14,6 +14,7 @@ module cras_subdiv
   input  logic                     axi_in_reset,
   input  logic [1:0]               buf_free,
   input  logic [1:0]               buf_draining,
+  input  logic                     pieces_empty,   // splitter, broadcast and tile pipelines
   output logic                     tile_start,
   output logic                     tile_buf,
   output logic                     drain_full,
@@ -66,6 +67,7 @@ module cras_subdiv
   // TILE CONTROL
   logic                     buffer;
   logic                     taken_last;
+  logic                     feeding;        // first record of the render tile taken, last not
   logic [FLAT_TOL_BITS-1:0] tol;
   logic                     enabled;
   logic                     start;
@@ -75,6 +77,7 @@ module cras_subdiv
 
   // STAGE 0: flatness test and first midpoints
   logic        busy0;
+  logic        starved0;
   logic [95:0] curve0;
   logic [4:0]  level0;
   logic [4:0]  depth0;
@@ -112,9 +115,11 @@ module cras_subdiv
   logic [4:0]  depth2;
   logic [7:0]  dose2;
   logic        take2;
+  logic        starved2;
 
   // STAGE 3: second difference
   logic        busy3;
+  logic        starved3;
   logic [95:0] curve3;
   logic [4:0]  level3;
   logic [4:0]  depth3;
@@ -151,6 +156,7 @@ module cras_subdiv
     if (!rst_n) begin
       active     <= 1'b0;
       taken_last <= 1'b0;
+      feeding    <= 1'b0;
       buffer     <= 1'b0;
       tol        <= FLAT_TOL_RESET;
       slot       <= 2'd0;
@@ -163,6 +169,9 @@ module cras_subdiv
       if (take2 && record_data[104]) begin
         taken_last <= 1'b1;
       end
+      if (take2) begin
+        feeding <= ~record_data[104];
+      end
       if (end_now) begin
         active     <= 1'b0;
         taken_last <= 1'b0;
@@ -172,14 +181,16 @@ module cras_subdiv
   end
 
   // A buffer that is still in the pipeline is waited for without a stall. One that is
-  // being drained raises the flag, since the drain needs no piece to finish it.
+  // being drained raises the flag once the pieces of the other buffer have all been
+  // written, since the drain needs no piece to finish it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_start <= 1'b0;
       drain_full <= 1'b0;
     end else begin
       tile_start <= start & ~stall;
-      drain_full <= ~active & tile_waiting & enabled & ~buf_free[buffer] & buf_draining[buffer];
+      drain_full <= ~active & tile_waiting & enabled & ~buf_free[buffer] & buf_draining[buffer]
+                    & pieces_empty;
     end
   end
 
@@ -195,8 +206,12 @@ module cras_subdiv
   assign m01 = mid_point(curve0[31:0], curve0[63:32]);
   assign m12 = mid_point(curve0[63:32], curve0[95:64]);
 
-  assign step_eligible = busy0 & busy1 & busy2 & busy3 & room;
+  // RATE
+  // A context in its slot either steps, waits for room in the chord queue, or is idle. An
+  // idle one counts as a missed step when it passed stage 2 while the render tile still
+  // had records to take and no record was at the head of the queue.
   assign step_done     = busy0 & (~flat0 | room);
+  assign step_eligible = step_done | starved0;
 
   assign stack_ren   = pop_now & ~stall;
   assign stack_raddr = {slot, depth0 - 5'd1};
@@ -259,14 +274,17 @@ module cras_subdiv
   // An idle context takes the next record of the render tile, and a popping one takes
   // its stack word, which the read queue has held since the stage after its read.
   assign take2      = ~busy2 & record_valid;
+  assign starved2   = ~busy2 & ~record_valid & feeding;
   assign record_pop = take2 & ~stall;
   assign stack_pop  = pop2 & ~stall;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      busy3 <= 1'b0;
+      busy3    <= 1'b0;
+      starved3 <= 1'b0;
     end else begin
-      busy3 <= busy2 | take2;
+      busy3    <= busy2 | take2;
+      starved3 <= starved2;
     end
   end
 
@@ -292,9 +310,11 @@ module cras_subdiv
   // STAGE 3
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      busy0 <= 1'b0;
+      busy0    <= 1'b0;
+      starved0 <= 1'b0;
     end else begin
-      busy0 <= busy3;
+      busy0    <= busy3;
+      starved0 <= starved3;
     end
   end
 

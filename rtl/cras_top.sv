@@ -88,6 +88,7 @@ module cras_top
   logic                     stall;
   logic                     hazard_any;
   logic                     input_empty;
+  logic                     pipe_empty;
   logic                     written;
   logic                     written_buf;
 
@@ -166,6 +167,7 @@ module cras_top
     .axi_in_reset  (axi_in_reset),
     .buf_free      (buf_free),
     .buf_draining  (buf_draining),
+    .pipe_empty    (pipe_empty),
     .tile_start    (tile_start),
     .tile_buf      (tile_buf),
     .drain_full    (drain_full),
@@ -221,6 +223,7 @@ module cras_top
     .stall          (stall),
     .hazard_any     (hazard_any),
     .input_empty    (input_empty),
+    .pipe_empty     (pipe_empty),
     .lookup_buf     (lookup_buf),
     .lookup_row     (lookup_row),
     .lookup_touched (lookup_touched),

@@ -65,6 +65,7 @@ module cras_head_tb;
     .axi_in_reset  (axi_in_reset),
     .buf_free      (buf_free),
     .buf_draining  (buf_draining),
+    .pipe_empty    (~(|shadow_valid)),
     .tile_start    (tile_start),
     .tile_buf      (tile_buf),
     .drain_full    (drain_full),
@@ -463,7 +464,7 @@ module cras_head_tb;
         fail("stack read queue overflow");
       if (dut.u_subdiv.stack_pop && !dut.u_subdiv.u_stack_queue.head_valid)
         fail("stack word missing at stage 2");
-      if (dut.u_edge_list.u_queue.push && dut.u_edge_list.u_queue.count == 2'd2 && !dut.u_edge_list.record_pop)
+      if (dut.u_edge_list.u_queue.push && int'(dut.u_edge_list.u_queue.count) == dut.u_edge_list.u_queue.DEPTH && !dut.u_edge_list.record_pop)
         fail("edge-list read queue overflow");
       if (dut.u_split.busy != (dut.u_split.it_live && (dut.u_split.it_phantom || !dut.u_split.last_row)))
         fail("iterator busy flag out of step");
@@ -496,7 +497,7 @@ module cras_head_tb;
       if (dut.u_subdiv.busy0 && dut.u_subdiv.level0 == 5'd31) cover_level31++;
       if (dut.u_subdiv.u_stack_queue.count == 2'd2) cover_stack_queue_full++;
       if (dut.u_subdiv.stack_read_done && stall) cover_stack_stalled++;
-      if (dut.u_edge_list.u_queue.count == 2'd2) cover_edge_queue_full++;
+      if (int'(dut.u_edge_list.u_queue.count) == dut.u_edge_list.u_queue.DEPTH) cover_edge_queue_full++;
       if (dut.u_edge_list.read_done && stall) cover_edge_stalled++;
       if (int'(dut.u_split.chord_count) == CHORD_QUEUE_DEPTH) cover_chord_queue_full++;
       if (!stall && dut.u_split.u_boundary.item_phantom) cover_phantom++;
