@@ -125,11 +125,11 @@ $(TILE_BUILD)/route.done: $(TILE_BUILD)/route.inputs | $(TILE_BUILD)/grt.done
 # final database, its GDS, parasitics, netlist and views carry the ECO under
 # their usual names.
 $(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/route.inputs FORCE
-	$(call content_stamp, cat $< flow/cras_tile/eco.tcl)
+	$(call content_stamp, cat $< flow/cras_tile/eco.tcl flow/scripts/via_corners.tcl)
 
 $(TILE_BUILD)/eco.done: $(TILE_BUILD)/eco.inputs | $(TILE_BUILD)/route.done
 	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/cras_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@grep -h 'FLW-0941' $(TILE_BUILD)/logs/5_4_eco.log | tee $(TILE_BUILD)/reports/eco_summary.txt
+	@grep -h 'FLW-09\(41\|93\|94\)' $(TILE_BUILD)/logs/5_4_eco.log | tee $(TILE_BUILD)/reports/eco_summary.txt
 	@touch $@
 
 # FINISH

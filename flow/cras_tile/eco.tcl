@@ -30,5 +30,13 @@ if { $swapped == 0 } {
   error "eco: no clock gate or enable driver left to swap"
 }
 
+# V1 CORNER SPACING
+# The router does not know the V1 corner spacing (via_corners.tcl): routed V1
+# that lie diagonally too close to a cell's own V1 slide along their M2 track.
+# Every tile of the top is a copy of this layout, and sign-off's DRC samples
+# only part of the tile, so the whole block is searched here.
+source $::env(SHARED_SCRIPTS)/via_corners.tcl
+set via_moves [via_corners::mend $block]
+
 write_db $::env(RESULTS_DIR)/5_route.odb
-utl::info FLW 941 "eco: $swapped clock gates and enable drivers to SLVT"
+utl::info FLW 941 "eco: $swapped clock gates and enable drivers to SLVT, $via_moves V1 moves"
