@@ -345,6 +345,214 @@ module cras_tb;
     return tile_first_record(id, tile + 1) - 1;
   endfunction
 
+  // BUILT CASES
+  // Straight records (P1 at the midpoint of P0 and P2) are flat at any FLAT_TOL
+  // above zero, so each gives exactly one chord. The bench builds such render tiles
+  // itself and forms their rows with the rules of the specification's section
+  // Arithmetic, in place of case files.
+  localparam int BUILT_SPACE = 256;
+  int built_count = 0;
+  int built_x0   [BUILT_SPACE];
+  int built_y0   [BUILT_SPACE];
+  int built_x1   [BUILT_SPACE];
+  int built_y1   [BUILT_SPACE];
+  int built_dose [BUILT_SPACE];
+  bit built_last [BUILT_SPACE];
+
+  // The loop bounds are variables so that Verilator keeps the reference's loops
+  // rolled, which keeps the build time down.
+  int reference_pixels = PIXELS;
+  int reference_rows   = TILE_ROWS;
+  int reference_acc [TILE_ROWS][PIXELS];
+  bit reference_touched [TILE_ROWS];
+
+  function automatic longint sign_of(input longint value);
+    return value > 0 ? 1 : (value < 0 ? -1 : 0);
+  endfunction
+
+  function automatic longint magnitude_of(input longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic longint crossing(input longint boundary, input longint x_left, input longint y_left,
+                                     input longint slope, input longint height);
+    longint rise = ((boundary - x_left) * magnitude_of(slope) + (1 << 15)) >>> 16;
+    return y_left + sign_of(slope) * (rise < height ? rise : height);
+  endfunction
+
+  task automatic reference_piece(input int row, input longint xa, input longint ya, input longint xb,
+                                 input longint yb, input bit neg, input longint slope, input int dose);
+    longint x_left, y_left, x_right, y_right, height;
+    longint left, right, x_in, y_in, x_out, y_out;
+    longint fine, area, add;
+    bit swap;
+    swap = xa > xb;
+    x_left = swap ? xb : xa;
+    y_left = swap ? yb : ya;
+    x_right = swap ? xa : xb;
+    y_right = swap ? ya : yb;
+    height = magnitude_of(y_right - y_left);
+
+    // first touch adds to zero
+    if (!reference_touched[row]) begin
+      reference_touched[row] = 1'b1;
+      for (int p = 0; p < reference_pixels; p++) begin
+        reference_acc[row][p] = 0;
+      end
+    end
+
+    for (int p = 0; p < reference_pixels; p++) begin
+      left = 256 * p;
+      right = left + 256;
+      if (x_right <= left) begin
+        fine = (y_right - y_left) * 512;
+      end else if (x_left >= right) begin
+        fine = 0;
+      end else begin
+        x_in = x_left > left ? x_left : left;
+        y_in = x_left >= left ? y_left : crossing(left, x_left, y_left, slope, height);
+        x_out = x_right < right ? x_right : right;
+        y_out = x_right <= right ? y_right : crossing(right, x_left, y_left, slope, height);
+        fine = (y_in - y_left) * 512 + (y_out - y_in) * (2 * right - x_in - x_out);
+      end
+      if (!(swap ^ neg)) begin
+        fine = -fine;
+      end
+      area = (fine + 64) >>> 7;
+      add = (area * dose + 4) >>> 3;
+      reference_acc[row][p] = int'($signed(16'(reference_acc[row][p] + add)));
+    end
+  endtask
+
+  task automatic reference_chord(input int x0, input int y0, input int x1, input int y1, input int dose);
+    longint x_top, y_top, x_bottom, y_bottom, dx, dy, x_per_y, y_per_x, slope, low, high, x_a, x_b, top;
+    int first_row;
+    int last_row;
+    bit neg;
+    if (y0 == y1) begin
+      return;
+    end
+    neg = y0 > y1;
+    x_top = neg ? longint'(x1) : longint'(x0);
+    y_top = neg ? longint'(y1) : longint'(y0);
+    x_bottom = neg ? longint'(x0) : longint'(x1);
+    y_bottom = neg ? longint'(y0) : longint'(y1);
+    dx = x_bottom - x_top;
+    dy = y_bottom - y_top;
+    x_per_y = (magnitude_of(dx) * (1 << 17) + dy) / (2 * dy);
+    y_per_x = 0;
+    if (dx != 0) begin
+      y_per_x = (dy * (1 << 17) + magnitude_of(dx)) / (2 * magnitude_of(dx));
+      if (y_per_x > (1 << 24) - 1) begin
+        y_per_x = (1 << 24) - 1;
+      end
+    end
+    slope = sign_of(dx) * y_per_x;
+    low = x_top < x_bottom ? x_top : x_bottom;
+    high = x_top < x_bottom ? x_bottom : x_top;
+    first_row = int'(y_top >>> 8) > 0 ? int'(y_top >>> 8) : 0;
+    last_row = int'((y_bottom - 1) >>> 8) < reference_rows - 1 ? int'((y_bottom - 1) >>> 8) : reference_rows - 1;
+    for (int row = first_row; row <= last_row; row++) begin
+      top = 256 * row;
+      x_a = x_top;
+      if (y_top < top) begin
+        x_a = x_top + sign_of(dx) * (((top - y_top) * x_per_y + (1 << 15)) >>> 16);
+      end
+      x_b = x_bottom;
+      if (y_bottom > top + 256) begin
+        x_b = x_top + sign_of(dx) * (((top + 256 - y_top) * x_per_y + (1 << 15)) >>> 16);
+      end
+      x_a = x_a < low ? low : (x_a > high ? high : x_a);
+      x_b = x_b < low ? low : (x_b > high ? high : x_b);
+      reference_piece(row, x_a, (y_top > top ? y_top : top) - top, x_b,
+                      (y_bottom < top + 256 ? y_bottom : top + 256) - top, neg, slope, dose);
+    end
+  endtask
+
+  function automatic logic [PIX_BITS-1:0] reference_row(input int row);
+    logic [PIX_BITS-1:0] packed_row = '0;
+    int code;
+    int level;
+    if (!reference_touched[row]) begin
+      return packed_row;
+    end
+    for (int p = 0; p < reference_pixels; p++) begin
+      code = reference_acc[row][p] & 32'hffff;
+      if (code >= 32'h9000) begin
+        code = code - 32'h10000;
+      end
+      level = (code + 1024) >>> 11;
+      packed_row[4*p +: 4] = 4'(level < 0 ? 0 : (level > 15 ? 15 : level));
+    end
+    return packed_row;
+  endfunction
+
+  task automatic build_line(input int x0, input int y0, input int x1, input int y1, input int dose, input bit last);
+    if (built_count == BUILT_SPACE) begin
+      fail("built case: more records than the bench holds");
+      return;
+    end
+    built_x0[built_count] = x0;
+    built_y0[built_count] = y0;
+    built_x1[built_count] = x1;
+    built_y1[built_count] = y1;
+    built_dose[built_count] = dose;
+    built_last[built_count] = last;
+    built_count = built_count + 1;
+  endtask
+
+  // P1 is the midpoint of P0 and P2 as the subdivider forms it.
+  task automatic build_case(input string name, output int id);
+    int tiles = 0;
+    int index;
+    id = -1;
+    if (cases_loaded == CASE_SPACE || records_used + built_count > RECORD_SPACE
+        || rows_used + built_count * TILE_ROWS > ROW_SPACE) begin
+      fail($sformatf("case %s: no room in the bench's store", name));
+      built_count = 0;
+      return;
+    end
+    for (int row = 0; row < reference_rows; row++) begin
+      reference_touched[row] = 1'b0;
+    end
+    for (int i = 0; i < built_count; i++) begin
+      index = records_used + i;
+      records[index] = {23'b0, built_last[i], 8'(built_dose[i]), 16'(built_y1[i]), 16'(built_x1[i]),
+                        16'((built_y0[i] + built_y1[i] + 1) >>> 1), 16'((built_x0[i] + built_x1[i] + 1) >>> 1),
+                        16'(built_y0[i]), 16'(built_x0[i])};
+      record_closes[index] = built_last[i];
+      record_overruns[index] = 1'b0;
+      reference_chord(built_x0[i], built_y0[i], built_x1[i], built_y1[i], built_dose[i]);
+      if (built_last[i]) begin
+        for (int row = 0; row < reference_rows; row++) begin
+          rows[rows_used + tiles * TILE_ROWS + row] = reference_row(row);
+          reference_touched[row] = 1'b0;
+        end
+        tiles = tiles + 1;
+      end
+    end
+    if (built_count == 0 || !built_last[built_count - 1]) begin
+      fail($sformatf("case %s: the last render tile is not closed", name));
+    end
+
+    id = cases_loaded;
+    case_name[id]      = name;
+    case_seg_base[id]  = records_used;
+    case_seg_count[id] = built_count;
+    case_row_base[id]  = rows_used;
+    case_row_count[id] = tiles * TILE_ROWS;
+    case_tiles[id]     = tiles;
+    case_overruns[id]  = 0;
+    case_tol[id]       = FLAT_TOL_RESET;
+    case_tol_lines[id] = 1;
+    cases_loaded = cases_loaded + 1;
+    records_used = records_used + built_count;
+    rows_used = rows_used + tiles * TILE_ROWS;
+    built_count = 0;
+    note($sformatf("case %s: %0d straight records, %0d render tiles, rows from the bench's reference", name,
+                   case_seg_count[id], tiles));
+  endtask
+
   // RESET WINDOWS
   // core_first and axi_first are the first edges that sample a pin low,
   // core_release and axi_release those that sample it high again.
@@ -471,6 +679,7 @@ module cras_tb;
   int  sink_mode [4]    = '{READY_ALWAYS, READY_ALWAYS, READY_ALWAYS, READY_ALWAYS};
   int  sink_percent     = 70;
   bit  sink_hold_low    = 1'b0;
+  int  sink_pause_at    = -1;                   // rows after which pix_ready falls
   int  sink_low_left    = 0;
   int  sink_burst_count = 0;
   int  sink_drops       = 0;
@@ -494,7 +703,7 @@ module cras_tb;
   endfunction
 
   always @(negedge clk) begin
-    if (sink_hold_low) begin
+    if (sink_hold_low || sink_index == sink_pause_at) begin
       pix_ready = 1'b0;
     end else begin
       case (sink_current_mode())
@@ -2347,6 +2556,161 @@ module cras_tb;
     finish_stream("render tile after test mode and both resets", 30000);
   endtask
 
+  // RECORD FEED
+  // One render tile of 128 straight records, each inside one pixel row or
+  // horizontal, offered in every cycle. Each record is one subdivision step, so
+  // at one step per cycle the render tile is subdivided about as fast as it is
+  // taken. The rate counters are cleared first, and STEP_DONE must then count
+  // one step per record and STEP_ELIGIBLE no more cycles than that.
+  localparam int FEED_RECORDS      = 128;
+  localparam int FEED_RENDER_LIMIT = 195;       // last record to first row, at 1.5 cycles a step about 250
+
+  task automatic run_feed();
+    int id;
+    int unsigned shape = 32'h5bd1_e995;
+    int row;
+    int y0;
+    int y1;
+    int y_swap;
+    int x0;
+    int x1;
+    int dose;
+    int render;
+    int failed_before = failures;
+    logic [31:0] held;
+    logic [31:0] good;
+    logic [31:0] eligible;
+    logic [31:0] done;
+
+    // one step per record
+    for (int i = 0; i < FEED_RECORDS; i++) begin
+      row = pick(shape, 0, TILE_ROWS - 1);
+      y0 = 256 * row + pick(shape, 0, 255);
+      y1 = i % 8 == 7 ? y0 : 256 * row + pick(shape, 0, 256);
+      if (pick(shape, 0, 1) == 1) begin
+        y_swap = y0;
+        y0 = y1;
+        y1 = y_swap;
+      end
+      x0 = pick(shape, -512, 12800);
+      x1 = pick(shape, -512, 12800);
+      dose = pick(shape, 0, 255);
+      build_line(x0, y0, x1, y1, dose, i == FEED_RECORDS - 1);
+    end
+    build_case("feed", id);
+    if (id < 0) begin
+      return;
+    end
+
+    reg_write(REG_CTRL, 32'h3);
+    tiles_drained = 0;
+    program_tolerance(case_tol[id]);
+    start_feed(id, 1, 0);
+    start_sink(id, 1, READY_ALWAYS);
+    finish_stream("record feed", 30000);
+
+    // records taken back to back, first row in time
+    render = row_arrival[0] - close_accept_cycle[0];
+    note($sformatf("record feed: %0d records taken at edges %0d to %0d, first row taken %0d cycles after the last record",
+                   feed_index, feed_first_accept, close_accept_cycle[0], render));
+    checks = checks + 1;
+    if (close_accept_cycle[0] - feed_first_accept != FEED_RECORDS - 1) begin
+      fail($sformatf("record feed: %0d records took %0d edges, one per cycle expected", FEED_RECORDS,
+                     close_accept_cycle[0] - feed_first_accept + 1));
+    end
+    if (render > FEED_RENDER_LIMIT) begin
+      fail($sformatf("record feed: first row %0d cycles after the last record, at most %0d expected for one step per cycle",
+                     render, FEED_RENDER_LIMIT));
+    end
+
+    // step counters
+    reg_read(REG_PIECE_HELD, held);
+    reg_read(REG_PIECE_GOOD, good);
+    reg_read(REG_STEP_ELIGIBLE, eligible);
+    reg_read(REG_STEP_DONE, done);
+    note($sformatf("record feed: STEP_DONE %0d STEP_ELIGIBLE %0d PIECE_GOOD %0d PIECE_HELD %0d", done, eligible,
+                   good, held));
+    checks = checks + 1;
+    if (done != FEED_RECORDS) begin
+      fail($sformatf("record feed: STEP_DONE %0d, one step per record (%0d) expected", done, FEED_RECORDS));
+    end
+    if (eligible < FEED_RECORDS || done != eligible) begin
+      fail($sformatf("R4 step_rate_pct: STEP_DONE %0d of STEP_ELIGIBLE %0d, both %0d expected", done, eligible,
+                     FEED_RECORDS));
+    end
+    directed_verdict("record feed", failed_before,
+                     $sformatf("%0d one-step records taken in %0d cycles, first row %0d cycles after the last, STEP_DONE %0d of STEP_ELIGIBLE %0d",
+                               FEED_RECORDS, FEED_RECORDS, render, done, eligible));
+  endtask
+
+  // DRAIN WAIT
+  // Render tile 0 is one short edge and drains into a sink that stops after
+  // row 4 for 2,000 cycles. Render tile 1 (24 edges through all 64 rows, 1,536
+  // pieces) goes into the other buffer, whose drain has ended, so none of its
+  // pieces waits for the sink. Render tile 2 waits for buffer 0.
+  localparam int WAIT_EDGES        = 24;
+  localparam int WAIT_CYCLES       = 2000;
+  localparam int WAIT_RELEASE_LIMIT = 150;      // pix_ready rise to render tile 1's first row
+
+  task automatic run_drain_wait();
+    int id;
+    int unsigned shape = 32'h3c6e_f372;
+    int x;
+    int release_cycle;
+    int follow;
+    int failed_before = failures;
+    logic [31:0] held [2];
+    logic [31:0] good [2];
+
+    build_line(100, 300, 900, 400, 200, 1'b1);
+    for (int i = 0; i < WAIT_EDGES; i++) begin
+      x = pick(shape, 0, 256 * PIXELS - 1);
+      build_line(x, 0, x, 256 * TILE_ROWS, 100, i == WAIT_EDGES - 1);
+    end
+    build_line(2000, 1000, 2600, 1100, 150, 1'b1);
+    build_case("drain_wait", id);
+    if (id < 0) begin
+      return;
+    end
+
+    reg_write(REG_CTRL, 32'h3);
+    tiles_drained = 0;
+    program_tolerance(case_tol[id]);
+    start_feed(id, 1, 0);
+    start_sink(id, 1, READY_ALWAYS);
+    sink_pause_at = 5;
+    wait_for("drain wait: rows before the stop", 20000, sink_index, 5);
+    sink_hold_low = 1'b1;
+    sink_pause_at = -1;
+    while (cycle < last_row_cycle + WAIT_CYCLES) begin
+      tick();
+    end
+    reg_read(REG_PIECE_HELD, held[0]);
+    reg_read(REG_PIECE_GOOD, good[0]);
+    release_cycle = cycle;
+    sink_hold_low = 1'b0;
+    finish_stream("drain wait", 30000);
+
+    // pieces never held for the sink
+    reg_read(REG_PIECE_HELD, held[1]);
+    reg_read(REG_PIECE_GOOD, good[1]);
+    follow = row_arrival[1] - release_cycle;
+    note($sformatf("drain wait: pix_ready low from edge %0d for %0d cycles, PIECE_GOOD %0d of PIECE_HELD %0d at its end and %0d of %0d at rest, render tile 1's first row %0d cycles after pix_ready rose",
+                   release_cycle - WAIT_CYCLES, WAIT_CYCLES, good[0], held[0], good[1], held[1], follow));
+    checks = checks + 1;
+    if (held[1] == 0 || good[1] != held[1]) begin
+      fail($sformatf("piece_rate_pct: PIECE_GOOD %0d of PIECE_HELD %0d with render tile 1 in a free buffer",
+                     good[1], held[1]));
+    end
+    if (follow > WAIT_RELEASE_LIMIT) begin
+      fail($sformatf("drain wait: render tile 1's first row %0d cycles after pix_ready rose, at most %0d expected",
+                     follow, WAIT_RELEASE_LIMIT));
+    end
+    directed_verdict("drain wait", failed_before,
+                     $sformatf("PIECE_GOOD %0d of PIECE_HELD %0d, render tile 1's first row %0d cycles after a %0d-cycle stop, %0d rows match the reference",
+                               good[1], held[1], follow, WAIT_CYCLES, sink_total));
+  endtask
+
   // MAIN
   initial begin : main
     int seed;
@@ -2373,7 +2737,13 @@ module cras_tb;
       "axi_reset": run_axi_reset();
       "both_resets": run_both_resets();
       "axi": run_axi();
-      "stalls": run_stalls();
+      "stalls": begin
+        run_stalls();
+        run_feed();
+        run_drain_wait();
+      end
+      "feed": run_feed();
+      "drain_wait": run_drain_wait();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
