@@ -1066,17 +1066,20 @@ V1 corner spacing
 The kit's technology LEF gives V1 its spacing along and across the tracks
 but not the DRC deck's corner-to-corner spacing (23 nm where both cuts have
 a 5 nm M2 end-cap, 27 and 30 nm otherwise), so the detailed router can put a
-V1 diagonally close to a V1 inside a standard cell. cras_top routes 15 and
-18 each had one: the access via on the clock pin of an output FIFO entry
-gate copy (``ICGx6p67DC``), 20.6 nm from the cell's own V1 on its internal
-M2 strap; the final layout of cras_tile route 15 had none. The top's ECO stage
-(``flow/scripts/via_corners.tcl``) finds every routed V1 diagonally closer
-than 23 nm to another V1 of a cell or a net, and slides it along its M2
-track, within the pin bar that it lands on, to 24 nm, provided that it
-keeps 18 nm along and across the tracks to other V1, and no less space than
-before to other M1 and to other M2 on its track. The net's wire is written
-anew with only that via and its M2 point moved, and the stage stops if any
-other raw value of the wire differs or if a pair cannot be mended so.
+V1 diagonally close to a V1 inside a standard cell. Every pair found so far
+was the access via on the clock pin of an output FIFO entry gate
+(``ICGx6p67DC``), about 20 nm from the cell's own V1 on its internal M2
+strap. Sign-off's DRC judges a sample of 10 um windows at both levels (36 of
+the tile's 66, 257 of the top's 1,281), so the ECO stage of each level
+searches the whole routed block (``flow/scripts/via_corners.tcl``). It finds
+every routed V1 diagonally closer than 23 nm to another V1 of a cell or a
+net, and slides it along its M2 track, within the pin bar that it lands on,
+to 24 nm, provided that it keeps 18 nm along and across the tracks to other
+V1, and no less space than before to other M1 and to other M2 on its track.
+The net's wire is written anew with only that via and its M2 point moved,
+and the stage stops if any other raw value of the wire differs or if a pair
+cannot be mended so. The tile is searched in its own stage, since its
+abstract at the top has no V1.
 
 Power grid and bumps
 --------------------
