@@ -70,7 +70,8 @@ Findings
      - serious
      - A read-data queue behind every macro read port, popped only when its
        consumer advances, and a capture register of the drain's own. The
-       stack and edge-list queues hold two entries. The tile's queue holds
+       stack queue holds two entries and the edge list's three, one for each
+       request that it keeps ahead of the subdivider. The tile's queue holds
        three, because a piece's read is issued as it enters stage 7 and its
        data is added in stage 9 (specification, section Tile).
      - Top bench ``stalls``, small render tiles back to back so that drains
