@@ -9,10 +9,11 @@ final netlist by ``scripts/buffer_counts.py``, by the names that each step
 gives its instances: ``hold<N>`` from hold repair, the tree builder's and our
 own clock buffers, and the resizer's design and timing repair.
 
-The release run, which built Release 1.0, and clean runs 2 to 9 are each one
+The release run, which built Release 1.0, and clean runs 2 to 10 are each one
 ``make signoff`` from a clean clone (clean run 8 stopped in the top's tree
 stage, record ``release_8.rst``; clean run 9 built Release 1.2, record
-``release_9.rst``); clean run 6's top was finished in its
+``release_9.rst``; clean run 10 was stopped in the top's global-route stage,
+record ``release_10.rst``); clean run 6's top was finished in its
 checkout at a later commit, and clean run 7, which built Release 1.1, moved
 before its own checks to a commit that changed only the shift simulation's
 time limit and documents (records ``release_6.rst`` and ``release_7.rst``).
@@ -85,3 +86,5 @@ picture is in the README.
    "cras_top route 18 V (run G's routed database through the ECO stage with the V1 corner pass)", "GDS, sign-off drc only", "", "", "", "", "0 (router); sign-off drc passes", "", "", cras_top_recovery.rst
    "cras_tile route 17 (clean run 9, Release 1.2)", "GDS, sign-off, --release", 0.98, 0.0, 9.1, 0, 0, 3546.4, "1,084 / 138 / 1,010", release_9.rst
    "cras_top route 19 (clean run 9, Release 1.2: scan port hold margin 30 ps, V1 corner pass)", "GDS, sign-off, --release", 4.4, 0.0, 7.1, 0, "0 (router); sign-off drc passes", 6749.6, "3,498 / 447 / 3,560", release_9.rst
+   "cras_tile route 18 (clean run 10, V1 pass in the ECO stage)", "GDS, sign-off, --release", 0.98, 0.0, 9.1, 0, 0, 3546.4, "", release_10.rst
+   "cras_top route 20 (clean run 10, throughput repairs)", "global route, stopped in hold repair", -30.7, -87.3, 8.2, "0 after dropping the trunk rule from 4 nets", "not routed", "", "", release_10.rst

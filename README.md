@@ -23,6 +23,22 @@ its leaf drivers in blue, and the leaf nets to registers and SRAMs in green.*
 
 Only a SIGNOFF PASS of the `signoff` command counts as signed off.
 
+**Main is ahead of the last signed-off release.** Since Release 1.2 the head's
+RTL carries three throughput repairs, the top bench tests them, the tile's
+ECO stage runs the V1 corner-spacing pass, and the interface and the
+specification state several timings exactly (Changes since Release 1.2).
+These have not yet been through a layout run that reached sign-off.
+Clean run 10, one `make -k -j2 signoff` from a fresh clone of be01d88,
+built and signed off the tile (SIGNOFF PASS, 26 passed, and under
+`--release`, 27 passed; the same figures as Release 1.2's tile), but the
+top's global route had to drop the clock trunk's rule from four nets to
+clear overflow at the east clock tap, and the run was stopped in that
+stage's hold repair, which had stopped gaining at -8.6 ps (run record
+[Clean run 10](runs/release_10.rst)).
+Until such a run passes at both levels, the layout and hand-off set are
+Release 1.2's, built from RTL that has the two throughput faults repaired
+below.
+
 **Release 1.2 is the release handed over: commit c1874f0, built by clean run
 9, with both levels signed off.** One `make -k -j2 signoff` started at 20:54
 from a fresh clone of commit c1874f0 with an empty build folder and no other
@@ -48,6 +64,52 @@ started by hand on the same build (commands under Build). Run record
 
 The release before, Release 1.1 (commit b223034), was built by clean run 7
 (run record [Clean run 7](runs/release_7.rst)).
+
+## Changes since Release 1.2
+
+Requirement 2 asks for one subdivision step per cycle across the four
+contexts and one chord piece per cycle into the tiles, less one per drained
+row. Release 1.2 missed it in two legal cases, and its step-rate figure
+could not fall below 100 (run record Throughput repairs):
+
+- The edge list requested a record only while fewer than two were in
+  flight, against a round trip of three cycles, so the subdivider got two
+  records in three cycles. It now keeps three requests ahead of the
+  subdivider in a three-entry read queue and goes on requesting through a
+  stall until they are used. 128 one-step records now give their first row
+  188 cycles after the last is taken (Release 1.2: 251).
+- `drain_full` stopped the whole piece pipeline whenever the render tile
+  waiting to start needed a buffer that was being drained, also while the
+  other render tile's pieces were still in it. It now waits until the
+  splitter, the broadcast and the tiles' piece pipelines are empty. With
+  the sink stopped for 2,000 cycles during a drain, the piece rate of the
+  render tile in the free buffer is now 100% (Release 1.2: 49%).
+- `STEP_ELIGIBLE` counted only cycles in which every context was busy, so
+  every eligible cycle had a step. It now also counts the cycles in which
+  the context in stage 0 is idle although the render tile still had a
+  record to come (specification, Throughput). With Release 1.2's edge list
+  the sustained workload reads 99.8% on it; with the repaired one, 100%.
+- The top bench tests each case. The record feed and drain wait tests run
+  after the `stalls` run, since the bench has its twelve runs, and alone as
+  `+test=feed` and `+test=drain_wait`. On Release 1.2's RTL they fail.
+- The tile's ECO stage now runs the V1 corner-spacing pass over the whole
+  routed tile, since sign-off's DRC judges 36 of its 66 windows and every
+  tile of the top is a copy. In clean run 10 (Status), whose tile came out
+  with Release 1.2's figures, it found none of the tile's 79,227 routed V1
+  closer than 23 nm to another V1.
+- The interface and the specification now give the edge at which
+  `OVERRUN` sets, when `seg_ready` is high, the AXI4-Lite ready and valid
+  edges and the first access after an AXI reset, what a register read
+  returns during a core reset, when a rate counter shows an event, that
+  the gap between two render tiles' rows is free, and what the sustained
+  workload is. None of these changes the design.
+
+`signoff run signoff/cras_top.toml --only lock,design,bench,mutants,coverage`
+on 85d315f's RTL with the new bench (be01d88): bench 16 of 16 items,
+`bench_piece_rate_pct` and `bench_step_rate_pct` 100, coverage 100% of
+1,023 lines and 378 branches, mutants 29 of 30 (2 others proved
+equivalent, survivor 27 in `cras_tile_cross` as before) and control 20 of
+20. Local CI at db91559 passed (`ci: 8 passed, 0 failed`).
 
 ## Release 1.2 against Release 1.1
 
@@ -134,7 +196,7 @@ corner, and the power by group are in the run record Clean run 9.
 | mutants | 85% (all), 70% (control) | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | the same |
 | die area | tile 6,170 um2, top 125,200 um2 at most | 6,162.3 and 124,834.1 um2 | the same |
 | utilization | tile 58%, top 52% at the start | tile 61.5%, top 53.0% routed | tile 63.8%, top 53.4% routed |
-| DRC, LVS, routing | clean | clean at both levels (top DRC on the windows that its run samples) | the same |
+| DRC, LVS, routing | clean | clean at both levels; sign-off's DRC samples both, the tile on 36 of its 66 windows and the top on 257 of 1,281 | the same |
 | IR drop (estimate) | 0.5% tile, 2.5% top | tile 0.39% VDD, 0.41% VSS; top 1.57% VDD, 1.48% VSS | tile 0.38% VDD, 0.42% VSS; top 1.57% VDD, 1.66% VSS |
 | power (estimate) | none | tile 10.83 mW, top 275.8 mW | tile 11.06 mW, top 278.5 mW |
 | cells | tile about 24,000, all about 210,000 | tile 23,956 synthesized; 250,207 placed at both levels without taps, fill and decaps (`scripts/slvt_share.py`) | tile 23,956; 272,548 placed |
@@ -152,7 +214,24 @@ of [Release 1.2](runs/release_9.rst), [Release 1.1](runs/release_7.rst),
 
 ## Open
 
-Nothing stands in `signoff/pending`. What Release 1.2 leaves open or thin:
+Nothing stands in `signoff/pending`. What main and Release 1.2 leave open
+or thin:
+
+- The throughput repairs, the new bench tests and the tile's V1 pass have
+  not been through a top layout run to sign-off (Status). Release 1.2's
+  layout has the record feed at two records in three cycles and the
+  `drain_full` stall described under Changes since Release 1.2.
+- On main's netlist the top's first global route overflowed in one GCell
+  at the east clock tap and cleared it only by dropping the trunk's rule
+  from four clock nets, after which 87 registers wanted a clock-pin slew
+  buffer and hold repair stuck at -8.6 ps, where clean run 10 was stopped.
+  The cause is not known (run record Clean run 10).
+- The input stage takes a record on its own registered ready, ahead of
+  the `test_mode` and core-reset gating of the port's `seg_ready`. With
+  `seg_valid` high while `test_mode` is high, a record can enter the edge
+  list although the port shows `seg_ready` low. The block is reset after
+  test mode, so no output is affected, but the interface's rule that no
+  transfer completes in test mode is not exactly what the RTL does.
 
 - The top's own standard-cell power is 19.79 mW at TT, 4.1% below Release
   1.1's 20.64 mW against the 10% aimed at. The flow's changes cut the hold
@@ -172,9 +251,12 @@ Nothing stands in `signoff/pending`. What Release 1.2 leaves open or thin:
   +37 ps), since the flags now sit behind their gates' pads; the tile's
   `stall` path into its clock gates keeps about 1 ps of setup, as in Release
   1.1, and missed by 1.3 and 3.8 ps in two scratch runs of the tile.
-- The router does not know the kit's corner spacing of V1; the ECO stage
-  mends what it finds (one pair in each of runs G and clean run 9), and
-  sign-off's DRC reads a sample of the top's windows.
+- The router does not know the kit's corner spacing of V1. Release 1.2's
+  top ECO stage mends what it finds (one pair in each of runs G and clean
+  run 9), and main's tile ECO stage does the same for the tile. Sign-off's
+  DRC judges 36 of the tile's 66 windows and 257 of the top's 1,281, and
+  Release 1.2's tile was searched in full only by clean run 10's pass,
+  which found no pair.
 - The design carries 250,207 placed cells against about 210,000 planned,
   3,498 of them the top's hold buffers and 1,084 in each tile.
 - The functional constraints leave setup from the lockup latches untimed; the
