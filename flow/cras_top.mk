@@ -110,7 +110,7 @@ TOP_BACK_ORFS = $(TOP_ORFS) CRAS_TILE_VIEWS=$(CURDIR)/$(TOP_FINAL_TILE_VIEWS) \
 
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/pins.inputs FORCE
 	$(call content_stamp, cat $< flow/cras_top/pre_cts.tcl flow/cras_top/post_cts.tcl flow/cras_top/report_timing.tcl \
-	  flow/cras_top/repair_place.tcl flow/scripts/clone_clock_gates.tcl flow/scripts/early_flags.tcl \
+	  flow/cras_top/repair_place.tcl flow/scripts/clone_clock_gates.tcl flow/scripts/early_flags.tcl flow/cras_top/flag_place.tcl \
 	  flow/cras_top/clock_structure.tcl flow/cras_top/clock_pads.tcl flow/cras_top/layer_rc_estimate.tcl \
 	  flow/cras_top/scan_order.tcl flow/scripts/scan_order.tcl flow/scripts/hold_margins.tcl \
 	  constraints/cras_top_flow.sdc; \

@@ -14,6 +14,11 @@
 # CRAS_GRT_CLOCK_GROUP um of one another, driven from the same net, and
 # the changed nets are routed again incrementally. Macro clock pins have
 # their own limits in the SRAM views and are left to them.
+# The stall's flag flops (CRAS_EARLY_FLAGS) stay on their clock gate's net,
+# since a buffer of their own would clock them after the gate rather than
+# with it; flag_place.tcl keeps them beside the gate. One that still reads
+# over the limit here is named in a warning and left to sign-off's clock-pin
+# slew check.
 set slew_scene [sta::find_scene typ]
 if { $slew_scene eq "NULL" || $slew_scene eq "" } {
   error "clock_slew_grt: no typ scene; give the global-route stage CORNERS with typ"
@@ -38,6 +43,16 @@ proc slew_driver { net } {
     }
   }
   return ""
+}
+
+proc slew_early_flag { iterm } {
+  set name [[$iterm getInst] getName]
+  foreach pattern $::env(CRAS_EARLY_FLAGS) {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc register_clock_pins { } {
@@ -79,6 +94,11 @@ foreach pin $clock_pins {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
+  if { [slew_early_flag $iterm] } {
+    utl::warn FLW 954 [format "clock_slew_grt: flag flop %s reads %.1f ps at typical and stays on its gate's net" \
+      [get_full_name $pin] $slew]
+    continue
+  }
   set net [$iterm getNet]
   if { $net eq "NULL" || [slew_driver $net] eq "" } {
     error "clock_slew_grt: [get_full_name $pin] has no driven net"

@@ -98,6 +98,9 @@ export CRAS_GATE_SINKS = 40
 export CRAS_GATE_SPAN = 20
 # The stall's flag flops, clocked beside the clock gates (early_flags.tcl).
 export CRAS_EARLY_FLAGS = u_bcast.input_empty$$_* u_head.u_subdiv.drain_full$$_*
+# Farthest in um that a flag flop may lie from its clock gate before it is
+# moved beside it (flag_place.tcl).
+export CRAS_FLAG_REACH = 10
 # Most loads a data net keeps from the tree on (post_cts.tcl).
 export CRAS_MAX_FANOUT = 48
 # The clock structure (clock_structure.tcl): repeaters at most this far apart

@@ -15,6 +15,7 @@ source $::env(SHARED_SCRIPTS)/clone_clock_gates.tcl
 # each).
 source $::env(CRAS_TOP_SCRIPTS)/clock_structure.tcl
 source $::env(SHARED_SCRIPTS)/early_flags.tcl
+source $::env(CRAS_TOP_SCRIPTS)/flag_place.tcl
 detailed_placement
 
 # PADS AND TRIM
