@@ -655,8 +655,13 @@ Structure of the top's tree
 
   Groups are made by recursive bisection of their members' locations, and a
   buffer stands at the centre of its group. The top's stage gates are cloned
-  by location like the tile's, at most 40 registers a copy and, at the top
-  only, within 20 um. Every copy drives its registers directly.
+  by location like the tile's, at most 40 registers a copy in the tile and
+  32 at the top, and at the top only within 20 um. Every copy drives its
+  registers directly. At 40 a copy, one splitter copy's 39 registers read
+  37 to 38 ps of clock-pin slew at TT on the global route and in one build's
+  extraction, but 64.7 ps in another's, whose router joined them in one
+  chain from one end of the gate's pin (scratch route 23); at 32 such a copy
+  splits in two.
 * Every column's tap then drives the same loads, two tile clock pins and one
   buffer, so the tap delays match. The local trees are shorter than the
   tile's insertion, so the tiles end last and take no pad. The tile's end is
@@ -674,7 +679,12 @@ Structure of the top's tree
   copies have all taken a pad moves behind the pads, to the clock input net
   of the nearest gate copy, so that a gate stays beside it: on cras_top
   route 14 both flags' net kept none, and they ran 49.6 ps before the
-  registers' mean at SS.
+  registers' mean at SS. A flag more than 10 um from the gate on its clock
+  net moves onto the gate's place before the structure is legalized
+  (``flag_place.tcl``): on clean run 11, ``input_empty`` stood 64 um from its
+  gate among the event counters that it feeds, and its clock pin, at the far
+  end of the gate's clock net, read 71.5 ps at TT on the global route. The
+  global route's slew check leaves flag flops on their gate's net.
 * HB delay cells are not used for pads, because they scale 0.54 from SS to FF
   against the tile's 0.58.
 * No sink is moved after the structure is built, and no clock port carries a

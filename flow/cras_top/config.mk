@@ -93,8 +93,13 @@ export POST_CTS_TCL = $(CRAS_TOP_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CRAS_TOP_SDC = $(SDC_FILE)
 # Most sinks a clock gate keeps before it is cloned, and the span of a copy's
-# sinks in um (clone_clock_gates.tcl).
-export CRAS_GATE_SINKS = 40
+# sinks in um (clone_clock_gates.tcl). At 40 sinks, one splitter gate copy's
+# 39 registers read 37 to 38 ps of clock-pin slew at typical on the global
+# route and in clean run 11's extraction, but 64.7 ps (limit 60) in scratch
+# route 23's, whose router joined them in one long chain from one side of the
+# gate's pin. At 32 the copies of 33 to 40 sinks split in two, as the leaf
+# buffers' groups do.
+export CRAS_GATE_SINKS = 32
 export CRAS_GATE_SPAN = 20
 # The stall's flag flops, clocked beside the clock gates (early_flags.tcl).
 export CRAS_EARLY_FLAGS = u_bcast.input_empty$$_* u_head.u_subdiv.drain_full$$_*
