@@ -204,3 +204,79 @@ clock arrives 6.6 ps later at TT than in the first scratch. Why the slew
 rose here, and whether the stall loop's move to M6 and M7 has a part in
 it, was not looked into. The other sign-off checks, DRC among them, the
 own checks and the hand-off set were not run on this scratch.
+
+The gate copy's slew in scratch route 23
+----------------------------------------
+
+A timing session at TT (the kit's TT libraries, the tile's typical view,
+the final database and sign-off's ``TT.spef`` of each build) read the net
+``u_head.u_split.u_gate.u_icg_copy3_gclk`` in both builds:
+
+=============================== =============== ===============
+                                scratch 23      clean run 11
+=============================== =============== ===============
+wire capacitance (fF)           7.39            about the same
+routed wire, M2 / M3 / M4 (um)  21.3 / 28.8 / 1.2  20.4 / 28.2 / 4.9
+resistance from the gate's pin
+to the farthest register (ohm)  1,419           630
+branches at the gate's pin      1               2
+slew at the registers, TT (ps)  37.7 to 64.7    36.3 to 38.4
+=============================== =============== ===============
+
+The global route's estimate of the same net in scratch 23 read 37.1 to
+38.3 ps at every register. The wire is as long in both builds; in scratch 23
+the router left the gate's output pin in one direction only and reached the
+far registers through one chain, so their path has more than twice the
+resistance. Among the 359 register clock nets of the two builds no other
+net's worst slew differs by more than 8 ps. A net of this size cannot be
+judged on the global route's estimate, which reads its pins alike whatever
+the detailed router's tree. The same listing showed the output FIFO entry
+8's gate at 59.2 and 58.5 ps in the two builds, a leaf near the limit in
+every build. Both are gate copies of 38 and 39 registers.
+
+The flag flop off its gate's net
+--------------------------------
+
+Clean run 11's own clock-skew check failed because ``u_bcast.input_empty``
+hung behind ``clock_slew_buffer0`` (run record Clean run 11). In the tree
+stage's database the flag stands at (84.8, 188.2) um among the event
+counters that it feeds and its scan neighbours (its scan input comes from
+``u_counters.count_piece_good[0]``), while the clock gate on its net,
+``u_bcast.u_piece_gate.u_icg``, and that net's driver stand at about
+(93.5, 124) um. Its clock pin read 71.5 ps at TT on the global route, at
+the far end of the gates' net; the pass gave it a buffer of its own.
+
+Tree 24: flags beside their gates, copies of 32
+-----------------------------------------------
+
+Two changes, both in the tree stage (commits a3d81ed and 4080536):
+
+* ``flag_place.tcl`` moves a flag flop that lies more than 10 um from the
+  clock gate on its net onto the gate's place before the legalization, and
+  the clock-pin slew pass leaves flag flops on their gate's net (a warning
+  names one that still reads over the pass's limit).
+* The top's stage gate copies take at most 32 registers (was 40), as the
+  leaf buffers do.
+
+Scratch tree 24 ran the tree stage and the global route of the main flow at
+4080536 on clean run 10's placement (the ORFS stages called directly, the
+outer make held, eight threads)::
+
+    [INFO FLW-0925] clone_clock_gates: 15 of 15 clock gates cloned into 252 copies, at most 32 sinks each
+    [INFO FLW-0999] flag_place: u_bcast.input_empty$_SDFF_PN0_ moved 71.6 um onto u_bcast.u_piece_gate.u_icg, on clock_gates_head_10_net
+    [INFO FLW-0999] flag_place: 1 of 2 flag flops moved beside their clock gates
+    [INFO FLW-0990] clock_pads: 2 flag flops moved behind their gates' pads
+    [INFO FLW-0943] 4_cts: setup WNS -30.9 ps TNS -83.6 ps at slow, stall loop slack -30.9 ps, hold WNS 12.0 ps TNS 0.0 ps at fast
+    [INFO FLW-0944] 4_cts: tile clock pins within 2.2 ps, register insertion 476.1 ps at slow
+    [INFO FLW-0997] pre_grt: 27 stall loop nets routed on the clock layers
+    [INFO FLW-0957] clock_slew_grt: 5 clock buffers; worst register clock-pin slew at typical 66.6 ps (scan_lockup_4_link_4/CLK) before, 52.8 ps (scan_lockup_7_link_7/CLK) after, limit here 52.0 ps
+    [INFO FLW-0943] 5_1_grt: setup WNS 10.0 ps TNS 0.0 ps at slow, stall loop slack 137.9 ps, hold WNS 12.0 ps TNS 0.0 ps at fast
+    [INFO FLW-0944] 5_1_grt: tile clock pins within 5.9 ps, register insertion 480.9 ps at slow
+
+Against scratch route 23's tree stage on the same placement (199 copies:
+setup -30.7 ps, hold +8.5 ps, tile pins within 2.2 ps, insertion
+476.5 ps) and its global route (setup +7.8 ps, stall loop +139.9 ps, hold
++11.2 ps, tile pins within 3.1 ps), the tree reads the same, and the
+clock-pin slew pass finds 13 registers over 52 ps instead of 63. No global
+overflow. The global route has no warning FLW-0954: both flags read under
+the pass's limit on their gates' nets.
