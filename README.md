@@ -133,6 +133,15 @@ could not fall below 100 (run record Throughput repairs):
   so that they take M6 and M7 (specification, Stall loop). This change has
   been through a scratch build to five of sign-off's checks, one of which
   failed, and not yet through a clean run (Status).
+- A stall flag flop that stands more than 10 um from the clock gate on its
+  clock net moves beside the gate in the tree stage, and the global route's
+  clock-pin slew pass leaves flag flops on their gate's net (specification,
+  Clock tree). In clean run 11, `u_bcast.input_empty` stood 64 um from its
+  gate, and the pass's buffer took it off the gate's net.
+- The top's stage gate copies take at most 32 registers instead of 40
+  (specification, Clock tree). One copy of 39 registers read 64.7 ps of
+  clock-pin slew at TT in a scratch build whose router chained them from
+  one end of the gate's pin, where the global route's estimate read 38 ps.
 - The interface and the specification now give the edge at which
   `OVERRUN` sets, when `seg_ready` is high, the AXI4-Lite ready and valid
   edges and the first access after an AXI reset, what a register read
