@@ -94,3 +94,4 @@ picture is in the README.
    "cras_tile route 19 (clean run 11)", "GDS, sign-off", 0.98, 0.0, 9.1, 0, 0, 3546.4, "", release_11.rst
    "cras_top route 22 (clean run 11, bands clear of the M6 straps, V1 under V2)", "GDS, sign-off (fails slack)", -21.1, -32.2, 1.6, 0, 0, "", "", release_11.rst
    "cras_top route 23 (scratch: clean run 10's tree stage, bands clear of the straps, stall loop nets on M6 and M7)", "GDS; five sign-off checks, slack passes, clocks fails", 8.8, 0.0, 3.8, 0, "0 (router)", "", "", cras_top_bands.rst
+   "cras_top route 24 (scratch: clean run 10's placement, flags beside their gates, gate copies of 32)", "GDS; five sign-off checks pass", 1.41, 0.0, 7.92, 0, "0 (router)", "", "", cras_top_bands.rst

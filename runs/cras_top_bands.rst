@@ -280,3 +280,34 @@ setup -30.7 ps, hold +8.5 ps, tile pins within 2.2 ps, insertion
 clock-pin slew pass finds 13 registers over 52 ps instead of 63. No global
 overflow. The global route has no warning FLW-0954: both flags read under
 the pass's limit on their gates' nets.
+
+The scratch went on as route 24: detailed routing at six threads (40 min,
+beside clean run 12's tile and placement) ended with no violation, and the
+ECO stage and the final stage at eight threads read::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0960] eco: before, slow setup WNS 1.4 ps TNS 0.0 ps, hold WNS 31.2 ps TNS 0.0 ps; fast setup WNS 150.8 ps TNS 0.0 ps, hold WNS 1.8 ps TNS 0.0 ps
+    [INFO FLW-0962] eco: after 0 swaps for setup, 0 for hold (0 judged with the arc penalty), 0 clock buffers for hold and 0 balance steps, slow setup WNS 1.4 ps TNS 0.0 ps, hold WNS 31.2 ps TNS 0.0 ps; fast setup WNS 150.8 ps TNS 0.0 ps, hold WNS 1.8 ps
+    [INFO FLW-0993] via_corners: 137762 routed V1, 1 closer than 23 nm corner to corner to another V1
+    [INFO FLW-0994] via_corners: V1 of clock_gates_head_3_net at (79641, 70389) moved -6 nm along its M2 track (2 raw values), 24.1 nm corner to corner to the V1 of u_head.u_split.u_gate_divider.u_icg, was 20.6
+    [INFO FLW-0943] 6_final: setup WNS 1.4 ps TNS 0.0 ps at slow, stall loop slack 190.8 ps, hold WNS 1.8 ps TNS 0.0 ps at fast
+    [INFO FLW-0944] 6_final: tile clock pins within 4.5 ps, register insertion 443.6 ps at slow
+
+``signoff run signoff/cras_top.toml --only
+parasitics,electrical,corners,slack,clocks`` (eight threads, the tile's
+hand-off views of the earlier scratch, which equal clean run 11's tile)::
+
+    PASS  parasitics   3 of 3 items passed, 128 s
+    PASS  electrical   13 of 13 items passed, 128 s
+    PASS  slack        36 of 36 items passed, 128 s
+    PASS  corners      11 of 11 items passed, 128 s
+    PASS  clocks       16 of 16 items passed, 337 s
+    figures: period_ns=1 setup_slack_ns=0.00141 hold_slack_ns=0.00792
+
+Its worst setup is +1.41 ps at SS inside the divider
+(``adx[0][98]`` to ``ry[0][121]``), its worst hold +7.92 ps at FF on a
+divider scan link, and the worst register clock-pin slew at TT 52.4 ps
+(``scan_lockup_7_link_7/CLK``; scratch route 23: 64.7 ps, clean run 11:
+58.5 ps), with no pin over. The other sign-off checks, DRC among them, the
+own checks and the hand-off set were not run on this scratch; clean run 12
+runs the same flow from the same placement.
