@@ -434,7 +434,10 @@ a case, where there is one.
        router keeps leaf clock nets on the signal layers, so the slew is
        now judged on the global route at TT (``clock_slew_grt.tcl``, over
        52 ps a leaf buffer): top route 8 and clean run 4 pass the clock
-       items.
+       items. The estimate cannot see the detailed router's tree of a
+       leaf: one gate copy of 39 registers read 38 ps there and 64.7 ps
+       after routing (scratch route 23), so the top's gate copies take at
+       most 32 registers; Release 1.3 (clean run 12) reads 52.7 ps worst.
    * - C5e
      - Pin move. M6 is horizontal, so the 103 um rise and the 44.6 um stubs
        cannot run on it. The column tap on the spine's centre line falls in

@@ -13,7 +13,7 @@ Each tile owns ``COLUMNS`` = 6 pixel columns, so a render tile is
 geometry of a group of beam rows into render tiles of that size, and send the
 segments of each render tile relative to its own origin.
 
-The hand-off set is Release 1.2 (commit c1874f0, clean run 9), in which both
+The hand-off set is Release 1.3 (commit 4080536, clean run 12), in which both
 levels end SIGNOFF PASS, also under ``--release``. What it leaves open
 is listed under Open items. Figures below name the run that produced them;
 older figures that were not measured again say so.
@@ -40,32 +40,32 @@ is at most 100 ps.
 Every port is timed from its clock's mean arrival at the block's registers,
 so the AXI ports see ``axi_clk`` at the mean arrival of the ``axi_clk``
 registers and the other functional ports see ``clk`` at that of the ``clk``
-registers. From the pin edge these are, in Release 1.2 (sign-off of the top,
-clean run 9, with the constraints' derates):
+registers. From the pin edge these are, in Release 1.3 (sign-off of the top,
+clean run 12, with the constraints' derates):
 
 =================================== ========== ========== ==========
 mean register arrival (ps)          SS         TT         FF
 =================================== ========== ========== ==========
-``clk``, top's registers            449.8      342.5      281.3
-``axi_clk``, top's registers        437.0      333.9      273.6
+``clk``, top's registers            443.5      337.0      276.3
+``axi_clk``, top's registers        429.3      327.7      268.2
 ``clk`` inside a tile, from its pin 183.8      135.7      108.3
 =================================== ========== ========== ==========
 
-``axi_clk`` so reaches its registers 12.8 ps before ``clk`` at SS, 8.6 ps
-at TT and 7.7 ps at FF. The tile's figures are from its timing views
+``axi_clk`` so reaches its registers 14.2 ps before ``clk`` at SS, 9.3 ps
+at TT and 8.1 ps at FF. The tile's figures are from its timing views
 (``views_summary.txt`` of the same run). In the flat check across the
 hierarchy (nominal delays, one corner a session), the top's registers
-average 459.4 ps at SS and 286.7 ps at FF, the tiles' registers 448.8 and
-284.0 ps, and the eight tile clock pins 247.3 and 165.9 ps, within 10.7 and
-11.7 ps of one another. The timing views of both levels carry these delays;
+average 453.1 ps at SS and 281.7 ps at FF, the tiles' registers 445.7 and
+281.5 ps, and the eight tile clock pins 243.9 and 163.1 ps, within 5.0 and
+5.4 ps of one another. The timing views of both levels carry these delays;
 their largest ``max_clock_tree_path`` per clock pin, the latest register, is
-523.4, 391.9 and 318.2 ps for the top's ``clk``, 479.9, 357.1 and 288.2 ps
+509.9, 385.9 and 318.2 ps for the top's ``clk``, 491.4, 361.9 and 289.8 ps
 for its ``axi_clk`` and 226.6, 158.7 and 122.5 ps for the tile's ``clk`` at
-slow, typical and fast (hand-off check of Release 1.2).
+slow, typical and fast (hand-off check of Release 1.3).
 
 The top's clock is the scripted structure of the specification's Clock tree
 section: ``clk`` and ``axi_clk`` enter at the middle of the south edge, on
-M5, at x = 341.39 and 341.29 um (pin centres, y = 0), in the channel between
+M5, at x = 342.25 and 342.16 um (pin centres, y = 0), in the channel between
 tile columns 1 and 2, and rise from there to the spine's centre line, where
 six branches of equal length run to a tap in each region. Each column's tap
 drives its two tiles' clock pins directly.
@@ -104,12 +104,12 @@ The block has two modes, ``func`` (``scan_en`` and ``test_mode`` low) and
 and ``scan_out[16:0]``. Each of chains 0 to 15 runs through four of the 64
 tile chains and part of the top's own ``clk`` flops, balanced within 10%, and
 chain 16 holds the ``axi_clk`` domain. The chains are stitched by the flow, so
-in the RTL ``scan_out`` is tied to 0. On the final databases of top route 3
-and tile ECO 1 the chains are 60 to 1,715 flops long, the longest 0.1% over
-the mean of the balanced chains, and each tile chain is 304 or 305 flops
-(floorplan check). The scan shift simulation passes all 17 top chains and all
-8 tile chains on the final netlists (``scripts/scan_shift.sh``, commit
-1f8dcbd).
+in the RTL ``scan_out`` is tied to 0. On the final databases of clean run 12
+the chains are 60 to 1,721 flops long, the longest 0.1% over the mean of the
+balanced chains, and each tile chain is 304 or 305 flops (floorplan check).
+The scan shift simulation passes all 17 top chains, through 80 lockup
+latches, and all 8 tile chains on that run's final netlists
+(``scripts/scan_shift.sh``).
 
 While ``test_mode`` is high the handshake outputs are forced low, so the
 neighbours see no transfer. Capture cycles (``scan_en`` low, ``test_mode``
@@ -226,9 +226,9 @@ namespace.
 Floorplan and pins
 ------------------
 
-The top's die is 607.554 x 205.470 um (124,834.1 um2) and the tile's
+The top's die is 608.418 x 205.740 um (125,175.9 um2) and the tile's
 109.728 x 56.160 um (6,162.3 um2). The map below is read from the top's final
-database of Release 1.2 (pin centres), with positions in um from the die's
+database of Release 1.3 (pin centres), with positions in um from the die's
 lower left corner. The pin regions are set in ``flow/cras_top/pins.tcl``.
 
 .. list-table::
@@ -242,27 +242,27 @@ lower left corner. The pin regions are set in ``flow/cras_top/pins.tcl``.
    * - ``seg_valid``, ``seg_ready``, ``seg_data[127:0]``
      - west
      - M4
-     - y = 107.8 to 195.5
+     - y = 107.9 to 195.7
    * - ``clk``, ``axi_clk``
      - south
      - M5
-     - x = 341.39 and 341.29, between tile columns 1 and 2
+     - x = 342.25 and 342.16, between tile columns 1 and 2
    * - ``rst_n``, ``axi_rst_n``
      - west
      - M4
-     - y = 105.71 and 105.61, on the spine's centre line
+     - y = 105.80 and 105.71, on the spine's centre line
    * - ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
      - west
      - M4
-     - y = 76.4 to 97.6
+     - y = 79.9 to 97.8
    * - ``s_axi_*``
      - north
      - M5
-     - x = 79.0 to 106.0, over the head
+     - x = 78.5 to 106.9, over the head
    * - ``pix_valid``, ``pix_ready``, ``pix_data[191:0]``
      - east
      - M4
-     - y = 76.8 to 130.7
+     - y = 79.6 to 130.0
    * - ``VDD``, ``VSS``
      - top
      - M9
@@ -291,21 +291,21 @@ sit. That is 33 VDD and 48 VSS pads over the core. Static IR drop is at most
 3% per rail from the bumps, shared as 0.5% inside the tile and 2.5% at the
 top. The whole 3% is the block's, so the drop in the chip's package and
 bumps is outside it. With the figures below the worst rail (VDD) reaches
-0.39% + 1.57% = 1.96%, which leaves 1.04% of the 3% unused by the block. A
+0.39% + 1.82% = 2.21%, which leaves 0.79% of the 3% unused by the block. A
 chip whose bumps differ from these must run the top's IR drop again with its
 own.
 
 ============================================ ================ =====================================
 figure                                       value            run
 ============================================ ================ =====================================
-block power, sustained workload, TT          275.8 mW         Release 1.2 top sign-off, c1874f0
+block power, sustained workload, TT          276.0 mW         Release 1.3 top sign-off, 4080536
 instances at the top                         125.2 mW         same database, ``make power-breakdown``
-top's own standard cells                     19.8 mW          same
+top's own standard cells                     19.9 mW          same
 20 SRAMs, from their typical views           105.4 mW         same
-eight tiles, each at its own run             86.7 mW          Release 1.2 tile sign-off (10.83 mW)
-fixed figures for the 20 macros              64.0 mW          Release 1.2 top sign-off, report
-IR drop in the tile, VDD / VSS               0.39% / 0.41%    Release 1.2 tile sign-off
-IR drop at the top, VDD / VSS                1.57% / 1.48%    Release 1.2 top sign-off
+eight tiles, each at its own run             86.7 mW          Release 1.3 tile sign-off (10.84 mW)
+fixed figures for the 20 macros              64.0 mW          Release 1.3 top sign-off, report
+IR drop in the tile, VDD / VSS               0.39% / 0.41%    Release 1.3 tile sign-off
+IR drop at the top, VDD / VSS                1.82% / 1.64%    Release 1.3 top sign-off
 ============================================ ================ =====================================
 
 The block's figure is the sum of the three lines below it: the instances at
@@ -322,20 +322,27 @@ record Power breakdown has the figures by group and by unit.
 Open items
 ----------
 
-Release 1.2 meets every sign-off check at both levels, also under
-``--release``, and every own check (run record Clean run 9). What it leaves
+Release 1.3 meets every sign-off check at both levels, also under
+``--release``, and every own check (run record Clean run 12). What it leaves
 to the integrator or to a later release:
 
-* The clock insertion is about 450 ps at SS, not the plan's 411 ps, so any
+* The clock insertion is about 445 ps at SS, not the plan's 411 ps, so any
   budget the chip derives from the block's clock arrival must take the
   figures above, not the plan's.
-* The skew across the hierarchy is 66.5 ps at SS and 41.8 ps at FF against
+* The skew across the hierarchy is 59.6 ps at SS and 39.3 ps at FF against
   100 ps.
-* ``axi_clk`` reaches its registers 12.8 ps before ``clk`` at SS. The AXI
+* ``axi_clk`` reaches its registers 14.2 ps before ``clk`` at SS. The AXI
   ports are budgeted against ``axi_clk``'s own registers, and the chip must
   still deliver the two clocks in phase at the pins.
 * The SRAMs have typical views only, so figures at the macro pins, the power
   and the IR drop are estimates.
+
+Release 1.2 (commit c1874f0, clean run 9) took 275.8 mW, its ``clk``
+registers 449.8 ps at SS and its skew across the hierarchy 66.5 ps; its
+figures are in the run record Clean run 9. Its head takes records at two in
+three cycles where a render tile's records are one step each, and its
+``drain_full`` stall can hold the pieces of the other buffer (interface
+and specification, Throughput).
 
 Release 1.1 (commit b223034, clean run 7) took 278.5 mW, its ``clk``
 registers 491.3 ps at SS and its skew across the hierarchy 95.9 ps; its

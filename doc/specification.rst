@@ -1267,9 +1267,10 @@ outputs on, 27 nets) are marked as clock nets before the global route, so
 that the router gives them the clock nets' layers. Left to the router they
 ran on M2 and M3 for 35 to 142 um each, and clean run 11's top missed
 the loop by 21.1 ps at SS in the final stage, where its global route had read
-+51.4 ps. On a scratch build with the mark the global route read the loop at
-+139.9 ps and the final stage at +198.8 ps (run records Top branch bands and
-Clean run 11).
++51.4 ps. With the mark, Release 1.3 (clean run 12) reads the loop at
++137.9 ps on the global route, +190.1 ps in the final stage and +150 ps in
+the flat timing across the hierarchy at SS (run records Top branch bands,
+Clean run 11 and Clean run 12).
 
 Broadcast
 ~~~~~~~~~

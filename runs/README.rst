@@ -15,7 +15,9 @@ stage, record ``release_8.rst``; clean run 9 built Release 1.2, record
 ``release_9.rst``; clean run 10 was stopped in the top's global-route stage,
 record ``release_10.rst``). Clean run 11 built the tile's stages in a clean
 clone and then ran ``make signoff`` there at two later commits, and its top
-failed sign-off on the stall loop (record ``release_11.rst``). Clean run 6's top was finished in its
+failed sign-off on the stall loop (record ``release_11.rst``). Clean run 12
+built Release 1.3; its clone moved twice by fast-forward before any stage
+whose inputs the moves changed had run (record ``release_12.rst``). Clean run 6's top was finished in its
 checkout at a later commit, and clean run 7, which built Release 1.1, moved
 before its own checks to a commit that changed only the shift simulation's
 time limit and documents (records ``release_6.rst`` and ``release_7.rst``).
@@ -95,3 +97,5 @@ picture is in the README.
    "cras_top route 22 (clean run 11, bands clear of the M6 straps, V1 under V2)", "GDS, sign-off (fails slack)", -21.1, -32.2, 1.6, 0, 0, "", "", release_11.rst
    "cras_top route 23 (scratch: clean run 10's tree stage, bands clear of the straps, stall loop nets on M6 and M7)", "GDS; five sign-off checks, slack passes, clocks fails", 8.8, 0.0, 3.8, 0, "0 (router)", "", "", cras_top_bands.rst
    "cras_top route 24 (scratch: clean run 10's placement, flags beside their gates, gate copies of 32)", "GDS; five sign-off checks pass", 1.41, 0.0, 7.92, 0, "0 (router)", "", "", cras_top_bands.rst
+   "cras_tile route 20 (clean run 12, Release 1.3)", "GDS, sign-off, --release", 0.98, 0.0, 9.1, 0, 0, 3546.4, "1,084 / 138 / 1,010", release_12.rst
+   "cras_top route 25 (clean run 12, Release 1.3: flags beside their gates, gate copies of 32)", "GDS, sign-off, --release", 1.98, 0.0, 8.1, 0, "0 (router); sign-off drc passes", 6891, "3,274 / 401 / 3,648", release_12.rst

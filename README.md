@@ -10,9 +10,9 @@ drain, eight hardened copies of `cras_tile` and all 20 SRAM macros. It is
 built for 1.0 GHz on ASAP7 at the SS corner with OpenROAD-flow-scripts and the
 project's own Tcl and Python hooks.
 
-<img src="doc/images/cras_top_release_1_2.png" width="480" alt="cras_top after routing, Release 1.2">
+<img src="doc/images/cras_top_release_1_3.png" width="480" alt="cras_top after routing, Release 1.3">
 
-*`cras_top` of Release 1.2 (clean run 9, c1874f0), drawn by
+*`cras_top` of Release 1.3 (clean run 12, 4080536), drawn by
 `scripts/top_picture.tcl`: head, tile columns and east strip outlined, SRAMs
 filled by type; the clock trunk from the pins to the six taps and the tile
 clock pins on M6 (orange) and M7 (yellow), its drops to the cells' pins on
@@ -23,61 +23,24 @@ its leaf drivers in blue, and the leaf nets to registers and SRAMs in green.*
 
 Only a SIGNOFF PASS of the `signoff` command counts as signed off.
 
-**Main is ahead of the last signed-off release.** Since Release 1.2 the head's
-RTL carries three throughput repairs, the top bench tests them, the tile's
-ECO stage runs the V1 corner-spacing pass, the top's clock branches keep
-clear of the M6 power straps, the V1 pass also moves a V1 under a stacked
-V2, the stall loop's nets are routed on M6 and M7, and the interface and the
-specification state several timings exactly (Changes since Release 1.2).
-No layout run of main has yet passed sign-off at the top:
-
-- Clean run 11 (run record [Clean run 11](runs/release_11.rst)) built the
-  tile from a fresh clone of 384e609 and then ran `make -k -j2 signoff` in
-  the same clone, moved to 3ba1496 and, during the top's tree stage, to
-  2d8f730. The tile: SIGNOFF PASS (26 passed, Release 1.2's figures). The
-  top: SIGNOFF FAIL on one check, `slack`, with every other check that ran
-  passing: the stall loop, from tile 7's `hazard` to tile 3's `stall`, is
-  21.1 ps short at SS, because the global route put the loop's long nets
-  on M2 and M3. Of the own checks, 2 of 8 failed: flat timing on the same
-  loop (-36 ps at SS), and clock skew, since the global route's clock-pin
-  slew pass gave the flag flop `u_bcast.input_empty` a buffer of its own,
-  off the gates' net that the flag flops must share (specification, Clock
-  tree). No hand-off set was built.
-- Main now marks those 27 nets as clock nets before the global route, so
-  that they take M6 and M7 (commit 5617d55). A scratch build from clean run
-  10's tree stage took this through detailed routing, the ECO stage and
-  the final stage (run record [Top branch bands](runs/cras_top_bands.rst)):
-  the global route reads the loop at +139.9 ps instead of +51.4 ps, the
-  final stage at +198.8 ps, and sign-off's `slack` check, run with
-  `parasitics`, `electrical`, `corners` and `clocks` alone on that
-  database, passes (setup +8.8 ps at SS, hold +3.8 ps at FF). `clocks`
-  failed there: 18 register clock pins behind one of the splitter's gate
-  copies reach 64.7 ps of slew at TT against the limit of 60, where the
-  first scratch and clean run 11 passed. No clean run has taken the change
-  through a whole sign-off yet.
-- Clean run 10, one `make -k -j2 signoff` from a fresh clone of be01d88,
-  was stopped in the top's global route (run record
-  [Clean run 10](runs/release_10.rst)).
-
-Until a run passes at both levels, the layout and hand-off set are
-Release 1.2's, built from RTL that has the two throughput faults repaired
-below.
-
-**Release 1.2 is the release handed over: commit c1874f0, built by clean run
-9, with both levels signed off.** One `make -k -j2 signoff` started at 20:54
-from a fresh clone of commit c1874f0 with an empty build folder and no other
-folder beside the clone, and ended at 00:11 with `make exit 0`; no
-commit was made in that clone while it ran. The `--release` runs were
-started by hand on the same build (commands under Build). Run record
-[Clean run 9](runs/release_9.rst).
+**Release 1.3 is the release handed over: commit 4080536, built by clean run
+12, with both levels signed off.** One `make -k -j2 signoff` started at 19:12
+in a fresh clone of commit 664b6b2 with an empty build folder and no other
+folder beside the clone; its checkout moved by fast-forward to a3d81ed at
+19:25 and to 4080536 at 20:01, without a commit in the clone, while only the
+tile's stages and the top's netlist step had run, none of whose inputs
+those two commits change, so every stage ran with 4080536's files. The
+`--release` runs were started by hand on the same build (commands under
+Build). The commits on main after 4080536 change only documents and run
+records. Run record [Clean run 12](runs/release_12.rst).
 
 - `cras_tile`: SIGNOFF PASS (26 passed; `lock` not applicable in the clone,
   `record` since the run records), and SIGNOFF PASS under `signoff run
   --release` (27 passed).
 - `cras_top`: SIGNOFF PASS (28 passed; the same two not applicable), and
   SIGNOFF PASS under `signoff run --release` (29 passed).
-- `signoff lock` passes on c1874f0's files (`LOCK PASS`, 0 of 79 locked
-  files missing or changed).
+- `signoff lock` passes on 4080536's files and on main's (`LOCK PASS`, 0 of
+  78 locked files missing or changed, 0 pending rows).
 - Every own check passes (`own checks: 0 of 8 failed`): scan shift through
   all chains, flat timing at SS and FF with the stall loop and the
   broadcast, clock skew across the hierarchy, the lockup latches' links, the
@@ -86,10 +49,15 @@ started by hand on the same build (commands under Build). Run record
 - `make handoff` gathered the hand-off set from this run, and its read-back
   check passes (24 files, `handoff check: 0 failed`).
 
-The release before, Release 1.1 (commit b223034), was built by clean run 7
-(run record [Clean run 7](runs/release_7.rst)).
+Release 1.3 carries the throughput repairs of requirement 2, the new step
+rate figure and the tile's V1 pass, and signs off the top with main's flow
+(Release 1.3 against Release 1.2). The release before, Release 1.2 (commit
+c1874f0), was built by clean run 9 (run record
+[Clean run 9](runs/release_9.rst)); clean runs 10 and 11 built no release
+(run records [Clean run 10](runs/release_10.rst) and
+[Clean run 11](runs/release_11.rst)).
 
-## Changes since Release 1.2
+## Release 1.3 against Release 1.2
 
 Requirement 2 asks for one subdivision step per cycle across the four
 contexts and one chord piece per cycle into the tiles, less one per drained
@@ -118,9 +86,9 @@ could not fall below 100 (run record Throughput repairs):
   `+test=feed` and `+test=drain_wait`. On Release 1.2's RTL they fail.
 - The tile's ECO stage now runs the V1 corner-spacing pass over the whole
   routed tile, since sign-off's DRC judges 36 of its 66 windows and every
-  tile of the top is a copy. In clean run 10 (Status), whose tile came out
-  with Release 1.2's figures, it found none of the tile's 79,227 routed V1
-  closer than 23 nm to another V1.
+  tile of the top is a copy. In clean runs 10, 11 and 12, whose tiles came
+  out with Release 1.2's figures, it found none of the tile's 79,227 routed
+  V1 closer than 23 nm to another V1.
 - The top's clock branches run in band rows a row height clear of every M6
   power strap (specification, Clock tree). Under a strap pair a branch had
   no M6 in its own GCell row, and clean run 10's global route cleared the
@@ -130,18 +98,22 @@ could not fall below 100 (run record Throughput repairs):
   alone (specification, V1 corner spacing): clean run 11's top had three
   such pairs at clock gate pins, at 18.4 and 20.6 nm, all moved to 24.1 nm.
 - The stall loop's nets are marked as clock nets before the global route,
-  so that they take M6 and M7 (specification, Stall loop). This change has
-  been through a scratch build to five of sign-off's checks, one of which
-  failed, and not yet through a clean run (Status).
+  so that they take M6 and M7 (specification, Stall loop). Clean run 11,
+  without it, missed the loop by 21.1 ps at SS; in clean run 12 the final
+  stage reads it at +190.1 ps and the flat check at +150 ps of setup at SS.
 - A stall flag flop that stands more than 10 um from the clock gate on its
   clock net moves beside the gate in the tree stage, and the global route's
   clock-pin slew pass leaves flag flops on their gate's net (specification,
   Clock tree). In clean run 11, `u_bcast.input_empty` stood 64 um from its
-  gate, and the pass's buffer took it off the gate's net.
+  gate, and the pass's buffer took it off the gate's net, which failed the
+  own clock-skew check.
 - The top's stage gate copies take at most 32 registers instead of 40
   (specification, Clock tree). One copy of 39 registers read 64.7 ps of
   clock-pin slew at TT in a scratch build whose router chained them from
   one end of the gate's pin, where the global route's estimate read 38 ps.
+  With copies of 32, the clock-pin slew pass buffers 13 registers instead
+  of 63, and sign-off's worst clock-pin slew at TT is 52.7 ps (Release 1.2:
+  54.4 ps).
 - The interface and the specification now give the edge at which
   `OVERRUN` sets, when `seg_ready` is high, the AXI4-Lite ready and valid
   edges and the first access after an AXI reset, what a register read
@@ -149,14 +121,10 @@ could not fall below 100 (run record Throughput repairs):
   the gap between two render tiles' rows is free, and what the sustained
   workload is. None of these changes the design.
 
-`signoff run signoff/cras_top.toml --only lock,design,bench,mutants,coverage`
-on 85d315f's RTL with the new bench (be01d88): bench 16 of 16 items,
-`bench_piece_rate_pct` and `bench_step_rate_pct` 100, coverage 100% of
-1,023 lines and 378 branches, mutants 29 of 30 (2 others proved
-equivalent, survivor 27 in `cras_tile_cross` as before) and control 20 of
-20. Local CI (`.ci/run` on a fresh clone with an empty HOME) passed at
-5c84fb9 in 18 minutes (`ci: 8 passed, 0 failed`); the commits after it change
-only documents and run records.
+The whole of sign-off, with the bench, coverage and mutants, ran on
+Release 1.3 at both levels (Status); local CI (`.ci/run` on a fresh clone
+with an empty HOME) passed at 0f7650f in 15 minutes (`ci: 8 passed, 0
+failed`); the commits after it change only documents and run records.
 
 ## Release 1.2 against Release 1.1
 
@@ -226,106 +194,93 @@ corner, and the power by group are in the run record Clean run 9.
 
 ## Targets and results
 
-| target | specification | Release 1.2 (clean run 9, c1874f0) | Release 1.1 (clean run 7: cras_tile route 12, cras_top route 12, b223034) |
+| target | specification | Release 1.3 (clean run 12, 4080536) | Release 1.2 (clean run 9, c1874f0) |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | PASS, 26 passed; `--release` PASS, 27 passed (`lock` run apart: LOCK PASS) | PASS, 27 passed; `--release` PASS, 28 passed |
-| sign-off, top | SIGNOFF PASS | PASS, 28 passed; `--release` PASS, 29 passed | PASS, 29 passed; `--release` PASS, 30 passed |
-| clock, tile | 1.0 GHz at SS (0.63 V, 100 C) | setup +0.98 ps at SS, hold +9.1 ps at FF | setup +1.1 ps at SS, hold +15.7 ps at FF |
-| clock, top | 1.0 GHz at SS | setup +4.4 ps at SS, hold +7.1 ps at FF | setup 0.0 ps at SS, hold +1.6 ps at FF |
-| flat timing, stall loop and broadcast | setup at SS, hold at FF | passes: setup +4 ps at SS, hold +6 ps at FF; stall loop +25 ps (setup, SS, skew -40 ps), broadcast +150 ps (setup, SS, skew -45 ps) and +69 ps (hold, FF) | passes: setup 0.0 ps at SS, hold +2 ps at FF; stall loop +37 ps, broadcast +112 ps (setup, SS) and +73 ps (hold, FF) |
-| clock skew, hierarchy | 100 ps at SS and FF; tile clock pins 20 ps | 66.5 ps at SS, 41.8 ps at FF; tile clock pins 10.7 and 11.7 ps | 95.9 ps at SS, 60.6 ps at FF; tile clock pins 7.1 and 7.6 ps |
-| port skew, top | 50 ps (`clk`), 100 ps (`axi_clk`) | `clk` 30.2 ps (SS), `axi_clk` 10.0 ps (SS) | `clk` 32.2 ps (FF), `axi_clk` 8.1 ps (SS) |
-| clock pin slew, top | 60 ps at TT | 54.4 ps worst | 54.0 ps worst |
-| clock insertion, `clk` registers | 411 ps at SS (plan) | 449.8 ps at SS, 342.5 at TT, 281.3 at FF | 491.3 ps at SS, 376.8 at TT, 311.1 at FF |
-| slew | 320 ps | 296.7 ps worst (top, SS) | 316.7 ps worst (top, SS) |
-| function, rates | bit-exact; piece and step rate 100% | every bench run passes (top 16 of 16 items); 100% and 100% | the same |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | the same |
-| mutants | 85% (all), 70% (control) | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | the same |
-| die area | tile 6,170 um2, top 125,200 um2 at most | 6,162.3 and 124,834.1 um2 | the same |
-| utilization | tile 58%, top 52% at the start | tile 61.5%, top 53.0% routed | tile 63.8%, top 53.4% routed |
-| DRC, LVS, routing | clean | clean at both levels; sign-off's DRC samples both, the tile on 36 of its 66 windows and the top on 257 of 1,281 | the same |
-| IR drop (estimate) | 0.5% tile, 2.5% top | tile 0.39% VDD, 0.41% VSS; top 1.57% VDD, 1.48% VSS | tile 0.38% VDD, 0.42% VSS; top 1.57% VDD, 1.66% VSS |
-| power (estimate) | none | tile 10.83 mW, top 275.8 mW | tile 11.06 mW, top 278.5 mW |
-| cells | tile about 24,000, all about 210,000 | tile 23,956 synthesized; 250,207 placed at both levels without taps, fill and decaps (`scripts/slvt_share.py`) | tile 23,956; 272,548 placed |
-| buffers, top (hold / clock / repair) | none | 3,498 / 447 / 3,560 | 11,014 / 432 / 3,404 |
-| SLVT share | at most 28% | 0.79% (tile 0.85%, top's own 0.52%) | 0.77% (tile 0.80%, top's own 0.63%) |
+| sign-off, tile | SIGNOFF PASS | PASS, 26 passed; `--release` PASS, 27 passed (`lock` run apart: LOCK PASS) | PASS, 26 passed; `--release` PASS, 27 passed (`lock` run apart: LOCK PASS) |
+| sign-off, top | SIGNOFF PASS | PASS, 28 passed; `--release` PASS, 29 passed | PASS, 28 passed; `--release` PASS, 29 passed |
+| clock, tile | 1.0 GHz at SS (0.63 V, 100 C) | setup +0.98 ps at SS, hold +9.1 ps at FF | setup +0.98 ps at SS, hold +9.1 ps at FF |
+| clock, top | 1.0 GHz at SS | setup +1.98 ps at SS, hold +8.1 ps at FF | setup +4.4 ps at SS, hold +7.1 ps at FF |
+| flat timing, stall loop and broadcast | setup at SS, hold at FF | passes: setup +2 ps at SS, hold +3 ps at FF; stall loop +150 ps (setup, SS, skew -8 ps), broadcast +106 ps (setup, SS, skew -64 ps) and +73 ps (hold, FF) | passes: setup +4 ps at SS, hold +6 ps at FF; stall loop +25 ps (setup, SS, skew -40 ps), broadcast +150 ps (setup, SS, skew -45 ps) and +69 ps (hold, FF) |
+| clock skew, hierarchy | 100 ps at SS and FF; tile clock pins 20 ps | 59.6 ps at SS, 39.3 ps at FF; tile clock pins 5.0 and 5.4 ps | 66.5 ps at SS, 41.8 ps at FF; tile clock pins 10.7 and 11.7 ps |
+| port skew, top | 50 ps (`clk`), 100 ps (`axi_clk`) | `clk` 26.0 ps (SS), `axi_clk` 18.3 ps (SS) | `clk` 30.2 ps (SS), `axi_clk` 10.0 ps (SS) |
+| clock pin slew, top | 60 ps at TT | 52.7 ps worst | 54.4 ps worst |
+| clock insertion, `clk` registers | 411 ps at SS (plan) | 443.5 ps at SS, 337.0 at TT, 276.3 at FF | 449.8 ps at SS, 342.5 at TT, 281.3 at FF |
+| slew | 320 ps | 270.8 ps worst (top, SS) | 296.7 ps worst (top, SS) |
+| function, rates | bit-exact; piece and step rate 100% | every bench run passes (top 16 of 16 items); 100% and 100% | every bench run passes (top 16 of 16 items); 100% and 100% |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% at both levels |
+| mutants | 85% (all), 70% (control) | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 | tile 30 of 30, 20 of 20; top 29 of 30, 20 of 20 |
+| die area | tile 6,170 um2, top 125,200 um2 at most | 6,162.3 and 125,175.9 um2 | 6,162.3 and 124,834.1 um2 |
+| utilization | tile 58%, top 52% at the start | tile 61.5%, top 52.9% routed | tile 61.5%, top 53.0% routed |
+| DRC, LVS, routing | clean | clean at both levels; sign-off's DRC samples both, the tile on 36 of its 66 windows and the top on 257 of 1,281 | clean at both levels; sign-off's DRC samples both, the tile on 36 of its 66 windows and the top on 257 of 1,281 |
+| IR drop (estimate) | 0.5% tile, 2.5% top | tile 0.39% VDD, 0.41% VSS; top 1.82% VDD, 1.64% VSS | tile 0.39% VDD, 0.41% VSS; top 1.57% VDD, 1.48% VSS |
+| power (estimate) | none | tile 10.84 mW, top 276.0 mW | tile 10.83 mW, top 275.8 mW |
+| cells | tile about 24,000, all about 210,000 | tile 23,956 synthesized; 251,244 placed at both levels without taps, fill and decaps (`scripts/slvt_share.py`) | tile 23,956 synthesized; 250,207 placed at both levels without taps, fill and decaps (`scripts/slvt_share.py`) |
+| buffers, top (hold / clock / repair) | none | 3,274 / 401 / 3,648 | 3,498 / 447 / 3,560 |
+| SLVT share | at most 28% | 0.73% (tile 0.85%, top's own 0.23%) | 0.79% (tile 0.85%, top's own 0.52%) |
 | reset simulation | no unknown control output | passes | passes |
-| scan shift | every chain | tile 8 of 8, top 17 of 17, through 80 lockup latches | tile 8 of 8, top 17 of 17, through 199 lockup latches |
+| scan shift | every chain | tile 8 of 8, top 17 of 17, through 80 lockup latches | tile 8 of 8, top 17 of 17, through 80 lockup latches |
 | floorplan and scan targets | as planned | passes | passes |
 | hand-off set | passes read-back | 24 files, `handoff check: 0 failed` | 24 files, `handoff check: 0 failed` |
 
 IR drop and power are estimates because the SRAM macros have typical views
 only. The run table is [runs/README.rst](runs/README.rst), beside the records
-of [Release 1.2](runs/release_9.rst), [Release 1.1](runs/release_7.rst),
+of [Release 1.3](runs/release_12.rst), [Release 1.2](runs/release_9.rst), [Release 1.1](runs/release_7.rst),
 [Release 1.0](runs/release_1.rst) and every other run that decided something.
 
 ## Open
 
-Nothing stands in `signoff/pending`. What main and Release 1.2 leave open
-or thin:
+Nothing stands in `signoff/pending`. What Release 1.3 leaves open or thin:
 
-- The throughput repairs, the new bench tests and the tile's V1 pass have
-  not been through a top layout run to sign-off (Status). Release 1.2's
-  layout has the record feed at two records in three cycles and the
-  `drain_full` stall described under Changes since Release 1.2.
-- Main's top has not signed off: clean run 11 missed the stall loop by
-  21.1 ps at SS (Status). The repair on main (the loop's nets on M6 and
-  M7) passed sign-off's `slack` check on a scratch build only, whose
-  `clocks` check failed on the clock-pin slew of one gate copy's 18
-  registers (64.7 ps at TT, limit 60; run record Top branch bands). Its
-  cause is not known. A clean run from main, with both `--release` runs,
-  has to show the whole sign-off, and the README's figures and the
-  integration notes then move to that run.
-- The clock-pin slew pass on the global route does not know the flag
-  flops: in clean run 11 and both scratch builds it read 71.5 ps at TT on
-  `u_bcast.input_empty`'s gate net and moved that flag behind a buffer of
-  its own, and the own check `clock_skew` fails on it. Whether such a flag
-  should keep its net and the net be driven harder was not decided.
-- Two runs of the top's tree stage from placement databases of one hash, at
-  eight threads (the scratch global route 21 from clean run 10's placement,
-  and clean run 11), gave the same tree-stage and global-route figures to
-  the digit but databases of different hashes, and after detailed routing
-  the stall loop read -0.8 ps in one and -21.1 ps in the other. Where the
-  two first differ, and how far the flow repeats at a fixed thread count,
-  was not looked into.
-- The clock-pin slew pass on the global route buffers 63 registers on six
-  leaf nets in main's layout (Release 1.2: one), and after its seven
-  buffers the worst register clock-pin slew at TT reads 53.2 ps on the
-  global route's estimate, over the pass's own 52 ps; sign-off's `clocks`
-  check passed in clean run 11.
+- Sign-off's worst setup at the top is +1.98 ps at SS, inside the
+  splitter's divider; the ECO stage's swaps aim at 1 ps. Scratch route 24,
+  from the same placement, ended at +1.41 ps.
+- The global route's estimate of a leaf clock net reads its register pins
+  alike whatever tree the detailed router later builds, and one copy of 39
+  registers went from 38 ps there to 64.7 ps after routing in scratch route
+  23. Release 1.3's copies of at most 32 registers leave 7.3 ps under the
+  60 ps limit at TT (52.7 ps worst), but no step between detailed routing and
+  sign-off measures the clock-pin slew; sign-off's `clocks` check is the
+  first to read it.
+- The clock-pin slew pass on the global route buffers 13 registers on five
+  leaf nets (Release 1.2: one), and after its five buffers the worst
+  register clock-pin slew at TT reads 52.8 ps on the global route's
+  estimate, over the pass's own 52 ps.
+- Runs of the top's flow from one placement database at eight threads give
+  the same tree-stage and global-route figures to the digit but databases
+  of different hashes, and the routed results differ: scratch route 24 and
+  clean run 12 ended at +1.4 and +2.0 ps of setup at SS and +1.8 and
+  +2.3 ps of hold at FF in the final stage, and in the earlier pair (scratch
+  global route 21 and clean run 11) the stall loop read -0.8 and -21.1 ps.
+  Where the runs first differ, and how far the flow repeats at a fixed
+  thread count, was not looked into.
 - The input stage takes a record on its own registered ready, ahead of
   the `test_mode` and core-reset gating of the port's `seg_ready`. With
   `seg_valid` high while `test_mode` is high, a record can enter the edge
   list although the port shows `seg_ready` low. The block is reset after
   test mode, so no output is affected, but the interface's rule that no
   transfer completes in test mode is not exactly what the RTL does.
-
-- The top's own standard-cell power is 19.79 mW at TT, 4.1% below Release
-  1.1's 20.64 mW against the 10% aimed at. The flow's changes cut the hold
-  buffers' power from 1.42 to 0.60 mW and the clock network's from 6.20 to
-  6.17 mW.
-  Registers (7.87 mW) and the clock network (6.17 mW) are most of what is
-  left: 1,526 registers on the free-running clock change less than once in
-  50 cycles and take 1.77 mW, nearly all of it clock-pin power, among them
-  the output FIFO's two output banks, which load through enables on
-  purpose, since a gate's clock would reach them about 150 ps early and
-  they drive `pix_data` (run record Power breakdown). Only RTL clock gates
-  reach them; no RTL change was made for power.
-- Clock insertion is 449.8 ps at SS over the top's `clk` registers against
+- The top's own standard-cell power is 19.85 mW at TT, 3.8% below Release
+  1.1's 20.64 mW against the 10% aimed at (`make power-breakdown` on clean
+  run 12's build, with the activity of its own sign-off run). Registers
+  (8.00 mW) and the clock network (5.86 mW) are most of it: 1,526 registers
+  on the free-running clock change less than once in 50 cycles (count of
+  Release 1.2's breakdown, not taken again), among them the output FIFO's
+  two output banks, which load through enables on purpose, since a gate's
+  clock would reach them about 150 ps early and they drive `pix_data` (run
+  record Power breakdown). Only RTL clock gates reach them; no RTL change
+  was made for power.
+- Clock insertion is 443.5 ps at SS over the top's `clk` registers against
   the plan's 411 ps (specification, Clock tree). The 5% derates act on that
   whole insertion.
-- The stall loop keeps +25 ps of setup at SS in the flat check (Release 1.1:
-  +37 ps), since the flags now sit behind their gates' pads; the tile's
-  `stall` path into its clock gates keeps about 1 ps of setup, as in Release
-  1.1, and missed by 1.3 and 3.8 ps in two scratch runs of the tile.
-- The router does not know the kit's corner spacing of V1. Release 1.2's
-  top ECO stage mends what it finds (one pair in each of runs G and clean
-  run 9), and main's tile ECO stage does the same for the tile. Sign-off's
-  DRC judges 36 of the tile's 66 windows and 257 of the top's 1,281, and
-  Release 1.2's tile was searched in full only by clean run 10's pass,
-  which found no pair.
-- The design carries 250,207 placed cells against about 210,000 planned,
-  3,498 of them the top's hold buffers and 1,084 in each tile.
+- The tile's `stall` path into its clock gates keeps about 1 ps of setup,
+  as in Release 1.1, and missed by 1.3 and 3.8 ps in two scratch runs of
+  the tile.
+- The router does not know the kit's corner spacing of V1. The ECO stages
+  of both levels mend what they find: one pair at the top in clean run 12,
+  none in its tile. Sign-off's DRC judges 36 of the tile's 66 windows and
+  257 of the top's 1,281.
+- The design carries 251,244 placed cells against about 210,000 planned,
+  3,274 of them the top's hold buffers and 1,084 in each tile.
 - The functional constraints leave setup from the lockup latches untimed; the
   proof is the own check `lockup_links`, not the sign-off tool.
 - IR drop, power and the figures at the SRAM pins are estimates.
@@ -341,7 +296,9 @@ KLayout, Python 3, GNU make and gawk.
 sign-off runs, the project's own checks and `make handoff`, which gathers GDS,
 LEF, Liberty by corner, netlists, SPEF and SDC of each level in
 `build/handoff` and reads them back. It takes about three and a half hours
-(3 h 17 min in clean run 9, without the `--release` runs) and runs outside CI. The `--release` runs are separate
+(3 h 59 min in clean run 12, which shared the machine with scratch runs for
+its first two hours; 3 h 17 min in clean run 9 alone; both without the
+`--release` runs) and runs outside CI. The `--release` runs are separate
 commands:
 
 ```
